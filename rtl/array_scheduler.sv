@@ -88,6 +88,8 @@ module array_scheduler (
   logic [3:0] stage_live;
   logic [2:0] stage_cancelled;
   logic [2:0][1:0] stage_quarter;
+  logic [1:0] read_inflight_next;
+  logic target_inflight_next;
 
   // priority: table clear, waited array access, demand read, full write-back queue,
   // target-quarter read, write-back, array access
@@ -249,13 +251,26 @@ module array_scheduler (
   assign staging_entry = stage_entry[3];
   assign steering_result = stage_live[3] && stage_current[3];
 
+  // the reads in flight are registered from the stages of the next cycle, so that the staging
+  // bank and target-quarter checks ahead of the next grant start at a register
   always_comb begin
-    read_inflight = '0;
-    target_inflight = 1'b0;
-    for (int stage = 0; stage < 4; stage++) begin
-      read_inflight[0] = read_inflight[0] || (stage_live[stage] && !stage_bank[stage]);
-      read_inflight[1] = read_inflight[1] || (stage_live[stage] && stage_bank[stage]);
-      target_inflight = target_inflight || (stage_live[stage] && !stage_demand[stage]);
+    read_inflight_next[0] = read_grant && !read_bank;
+    read_inflight_next[1] = read_grant && read_bank;
+    target_inflight_next = read_grant && !demand_grant;
+    for (int stage = 1; stage < 4; stage++) begin
+      read_inflight_next[0] = read_inflight_next[0] || (stage_live[stage - 1] && !stage_cancelled[stage - 1] && !stage_bank[stage - 1]);
+      read_inflight_next[1] = read_inflight_next[1] || (stage_live[stage - 1] && !stage_cancelled[stage - 1] && stage_bank[stage - 1]);
+      target_inflight_next = target_inflight_next || (stage_live[stage - 1] && !stage_cancelled[stage - 1] && !stage_demand[stage - 1]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_inflight <= '0;
+      target_inflight <= 1'b0;
+    end else begin
+      read_inflight <= read_inflight_next;
+      target_inflight <= target_inflight_next;
     end
   end
 

@@ -24,6 +24,8 @@ module install_filter #(
 
   logic [DEPTH-1:0][45:0] address;
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] victim_pending;
+  logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] entry_clock;
   logic [POINTER_WIDTH-1:0] pointer;
   logic [POINTER_WIDTH-1:0] pointer_plus_one;
@@ -36,16 +38,19 @@ module install_filter #(
   logic [1:0] lane_region_match;
   logic [1:0] lane_probe_match;
   logic victim_clear;
-  logic insert0_kept;
-  logic insert1_kept;
   logic [45:0] even_address;
   logic [45:0] odd_address;
-  logic even_kept;
-  logic odd_kept;
+  logic even_probe_match;
+  logic odd_probe_match;
+  logic [DEPTH-1:0] victim_match;
+
+  // a victim's clear is registered and taken out of the valid bits in the next cycle, while the
+  // lookups and probes see the held entries, so that the late grant reaches a register directly
+  assign held = valid & ~victim_pending;
 
   // lookup of the staged offsets, region and quarter compared once per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : lookups
-    assign region_match[entry] = valid[entry] && address[entry][45:8] == lookup_region_quarter;
+    assign region_match[entry] = held[entry] && address[entry][45:8] == lookup_region_quarter;
     for (genvar slot = 0; slot < 12; slot++) begin : slots
       assign offset_match[slot][entry] = address[entry][7:0] == lookup_offset[slot];
     end
@@ -62,19 +67,13 @@ module install_filter #(
 
   // probe by a write-back, and victim clear
   for (genvar entry = 0; entry < DEPTH; entry++) begin : probes
-    assign probe_match[entry] = valid[entry] && address[entry] == probe_address;
+    assign probe_match[entry] = held[entry] && address[entry] == probe_address;
   end
 
   assign lane_probe_match[0] = insert0_valid && insert0_address == probe_address;
   assign lane_probe_match[1] = insert1_valid && insert1_address == probe_address;
   assign probe_hit = (|probe_match) || (|lane_probe_match);
   assign victim_clear = probe_grant && probe_victim;
-
-  // installed entries are written from the install port registers, a cycle after the pick, to keep
-  // this fan-out off the pick loop. The lookups and the probe also compare the port registers, and a
-  // victim granted in that cycle keeps them out, so the filter acts as if filled at the pick.
-  assign insert0_kept = insert0_valid && !(victim_clear && lane_probe_match[0]);
-  assign insert1_kept = insert1_valid && !(victim_clear && lane_probe_match[1]);
 
   // round robin fill, lane 0 at the pointer and lane 1 after it
   assign pointer_plus_one = (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -90,8 +89,21 @@ module install_filter #(
   // pointer's parity selects, so no entry needs its own lane multiplexer
   assign even_address = pointer[0] ? insert1_address : insert0_address;
   assign odd_address = pointer[0] ? insert0_address : insert1_address;
-  assign even_kept = pointer[0] ? insert1_kept : insert0_kept;
-  assign odd_kept = pointer[0] ? insert0_kept : insert1_kept;
+
+  // installed entries are written from the install port registers, a cycle after the pick, to keep
+  // this fan-out off the pick loop. The lookups and the probe also compare the port registers, and a
+  // victim granted in that cycle clears the new entries with the held ones, so the filter acts as if
+  // filled at the pick.
+  assign even_probe_match = pointer[0] ? lane_probe_match[1] : lane_probe_match[0];
+  assign odd_probe_match = pointer[0] ? lane_probe_match[0] : lane_probe_match[1];
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : victims
+    if (entry % 2 == 0) begin : even
+      assign victim_match[entry] = write_select[entry] ? even_probe_match : probe_match[entry];
+    end else begin : odd
+      assign victim_match[entry] = write_select[entry] ? odd_probe_match : probe_match[entry];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -106,14 +118,10 @@ module install_filter #(
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       valid <= '0;
+      victim_pending <= '0;
     end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (write_select[entry]) begin
-          valid[entry] <= (entry % 2 == 0) ? even_kept : odd_kept;
-        end else if (victim_clear && probe_match[entry]) begin
-          valid[entry] <= 1'b0;
-        end
-      end
+      valid <= write_select | held;
+      victim_pending <= victim_clear ? victim_match : '0;
     end
   end
 

@@ -7,7 +7,11 @@ module install_picker (
   input  logic [7:0]            candidate_bank,
   input  logic [7:0][38:0]      candidate_fields,
   input  logic [7:0][7:0]       candidate_ahead,
+  input  logic [1:0][11:0][7:0] candidate_slot,
+  input  logic [1:0]            all_candidates,
   output logic [7:0]            picked_level,
+  output logic [1:0][11:0][7:0] picked_slot,
+  output logic [1:0]            emptied,
   output logic                  inst0_valid,
   output logic [79:0]           inst0_entry,
   output logic                  inst1_valid,
@@ -19,6 +23,7 @@ module install_picker (
   logic [7:0][7:0] eligible_ahead;
   logic [7:0] lane0_bank;
   logic [7:0] lane1_bank;
+  logic [1:0][7:0] candidate_in_bank;
   logic [38:0] lane0_fields;
   logic [38:0] lane1_fields;
   logic [2:0] lane0_level;
@@ -52,8 +57,15 @@ module install_picker (
     assign lane1_bank[level] = eligible[level] && (|eligible_ahead[level]) && !at_least_two(eligible_ahead[level]);
   end
 
-  // the staging buffer clears the candidates of the picked banks
+  // staged entries taken by the pick, and the staging banks that it leaves empty
   assign picked_level = lane0_bank | lane1_bank;
+  assign candidate_in_bank[0] = candidate_valid & ~candidate_bank;
+  assign candidate_in_bank[1] = candidate_valid & candidate_bank;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : clears
+    assign picked_slot[bank] = candidate_slot[bank] & {12{picked_level}};
+    assign emptied[bank] = all_candidates[bank] && (candidate_in_bank[bank] & ~picked_level) == '0;
+  end
 
   // eight-way select of the candidates
   always_comb begin

@@ -41,6 +41,7 @@ module pombal_btb #(
 );
 
   logic reset_n;
+  logic ready_reset_n;
 
   logic apb_request;
   logic [11:2] apb_request_address;
@@ -138,7 +139,11 @@ module pombal_btb #(
   logic [7:0] candidate_bank;
   logic [7:0][38:0] candidate_fields;
   logic [7:0][7:0] candidate_ahead;
+  logic [1:0][11:0][7:0] candidate_slot;
+  logic [1:0] all_candidates;
   logic [7:0] picked_level;
+  logic [1:0][11:0][7:0] picked_slot;
+  logic [1:0] emptied;
   logic discard_clear;
   logic [15:0] discard_entry;
   logic [1:0] discard_quarter;
@@ -151,6 +156,15 @@ module pombal_btb #(
     .reset_in_n(rst_n),
     .test_mode(test_mode),
     .reset_out_n(reset_n)
+  );
+
+  // the ready outputs are forced low by a synchronizer of their own, so that the path from rst_n
+  // to the ready pins does not run through the reset tree of the core
+  reset_sync ready_reset_sync (
+    .clock(clk),
+    .reset_in_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(ready_reset_n)
   );
 
   apb_bridge apb_bridge (
@@ -213,6 +227,7 @@ module pombal_btb #(
   request_filter request_filter (
     .clock(clk),
     .reset_n(reset_n),
+    .ready_reset_n(ready_reset_n),
     .scan_en(scan_en),
     .request_filter_enable(request_filter_enable),
     .req_valid(req_valid),
@@ -385,11 +400,15 @@ module pombal_btb #(
     .read_inflight(read_inflight),
     .allocate_entry(allocate_entry),
     .picked_level(picked_level),
+    .picked_slot(picked_slot),
+    .emptied(emptied),
     .bank_region_quarter(staged_region_quarter),
     .candidate_valid(candidate_valid),
     .candidate_bank(candidate_bank),
     .candidate_fields(candidate_fields),
     .candidate_ahead(candidate_ahead),
+    .candidate_slot(candidate_slot),
+    .all_candidates(all_candidates),
     .demand_bank(demand_bank),
     .target_bank(target_bank),
     .target_bank_free(target_bank_free),
@@ -409,7 +428,11 @@ module pombal_btb #(
     .candidate_bank(candidate_bank),
     .candidate_fields(candidate_fields),
     .candidate_ahead(candidate_ahead),
+    .candidate_slot(candidate_slot),
+    .all_candidates(all_candidates),
     .picked_level(picked_level),
+    .picked_slot(picked_slot),
+    .emptied(emptied),
     .inst0_valid(inst0_valid),
     .inst0_entry(inst0_entry),
     .inst1_valid(inst1_valid),
@@ -420,6 +443,7 @@ module pombal_btb #(
   writeback_queue writeback_queue (
     .clock(clk),
     .reset_n(reset_n),
+    .ready_reset_n(ready_reset_n),
     .scan_en(scan_en),
     .vic_valid(vic_valid),
     .vic_ready(vic_ready),

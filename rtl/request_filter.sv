@@ -1,6 +1,7 @@
 module request_filter (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        ready_reset_n,
   input  logic        scan_en,
   input  logic        request_filter_enable,
 
@@ -41,6 +42,7 @@ module request_filter (
   logic [15:0] entry_valid;
   logic [15:0][35:0] entry_region;
   logic [15:0][3:0] entry_mask;
+  logic [15:0][3:0] entry_mask_held;
   logic [15:0] entry_clock;
   logic [15:0] pointer;
   logic [15:0] region_hit;
@@ -54,6 +56,7 @@ module request_filter (
   logic writeback_clear;
   logic [15:0] quarter_hit;
   logic [3:0] demand_quarter;
+  logic [15:0][3:0] writeback_pending;
   logic [3:0] target_quarter_bit;
   logic [3:0] cancel_quarter_bit;
   logic [3:0] discard_quarter_bit;
@@ -74,10 +77,11 @@ module request_filter (
 
   always_ff @(posedge clock) begin
     request_region_quarter <= req_addr;
+    demand_quarter <= 4'd1 << req_addr[11:10];
   end
 
   // ready falls with the asynchronously asserted reset
-  assign req_ready = ready && reset_n;
+  assign req_ready = ready && ready_reset_n;
 
   // the region lookup is done on the port a cycle ahead to shorten the grant path. An entry
   // allocated in that cycle is compared with the allocating request instead of its old region.
@@ -87,7 +91,7 @@ module request_filter (
     assign stored_match[entry] = entry_valid[entry] && entry_region[entry] == req_addr[47:12];
     assign region_hit_next[entry] = allocate_entry[entry] ? same_region : stored_match[entry];
     assign writeback_match[entry] = entry_valid[entry] && entry_region[entry] == writeback_region_quarter[37:2];
-    assign quarter_hit[entry] = region_hit[entry] && entry_mask[entry][request_region_quarter[1:0]];
+    assign quarter_hit[entry] = region_hit[entry] && (entry_mask_held[entry] & demand_quarter) != '0;
   end
 
   always_ff @(posedge clock) begin
@@ -111,21 +115,25 @@ module request_filter (
   // quarter bits set by reads and cleared by cancels, discards and write-backs
   assign writeback_clear = writeback_grant && (writeback_victim || !writeback_filter_hit);
 
-  assign demand_quarter = 4'd1 << request_region_quarter[1:0];
   assign target_quarter_bit = 4'd1 << target_quarter;
   assign cancel_quarter_bit = 4'd1 << cancel_quarter;
   assign discard_quarter_bit = 4'd1 << discard_quarter;
   assign writeback_quarter_bit = 4'd1 << writeback_region_quarter[1:0];
 
+  // a write-back's clear is registered and taken out of the masks in the next cycle, while every
+  // reader sees the held masks, so that the late grant and filter probe reach a register directly;
+  // no read grant or allocation sets a bit in a write-back's cycle
   for (genvar entry = 0; entry < 16; entry++) begin : masks
+    assign entry_mask_held[entry] = entry_mask[entry] & ~writeback_pending[entry];
     assign mask_set[entry] = ((demand_valid && region_hit[entry]) ? demand_quarter : 4'd0) | ((target_grant && target_entry[entry]) ? target_quarter_bit : 4'd0);
-    assign mask_clear[entry] = ((cancel_clear && cancel_entry[entry]) ? cancel_quarter_bit : 4'd0) | ((discard_clear && discard_entry[entry]) ? discard_quarter_bit : 4'd0) | ((writeback_clear && writeback_match[entry]) ? writeback_quarter_bit : 4'd0);
+    assign mask_clear[entry] = ((cancel_clear && cancel_entry[entry]) ? cancel_quarter_bit : 4'd0) | ((discard_clear && discard_entry[entry]) ? discard_quarter_bit : 4'd0);
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       entry_valid <= '0;
       entry_mask <= '0;
+      writeback_pending <= '0;
       pointer <= 16'd1;
     end else begin
       for (int entry = 0; entry < 16; entry++) begin
@@ -133,8 +141,11 @@ module request_filter (
           entry_valid[entry] <= 1'b1;
           entry_mask[entry] <= demand_quarter;
         end else begin
-          entry_mask[entry] <= (entry_mask[entry] & ~mask_clear[entry]) | mask_set[entry];
+          entry_mask[entry] <= (entry_mask_held[entry] & ~mask_clear[entry]) | mask_set[entry];
         end
+      end
+      for (int entry = 0; entry < 16; entry++) begin
+        writeback_pending[entry] <= (writeback_clear && writeback_match[entry]) ? writeback_quarter_bit : 4'd0;
       end
       if (|allocate_entry) begin
         pointer <= {pointer[14:0], pointer[15]};
@@ -164,7 +175,7 @@ module request_filter (
   always_comb begin
     context_mask = '0;
     for (int entry = 0; entry < 16; entry++) begin
-      context_mask = context_mask | (entry_mask[entry] & {4{context_entry[entry]}});
+      context_mask = context_mask | (entry_mask_held[entry] & {4{context_entry[entry]}});
     end
   end
 

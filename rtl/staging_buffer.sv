@@ -19,11 +19,15 @@ module staging_buffer (
   input  logic [15:0]            allocate_entry,
 
   input  logic [7:0]             picked_level,
+  input  logic [1:0][11:0][7:0]  picked_slot,
+  input  logic [1:0]             emptied,
   output logic [1:0][37:0]       bank_region_quarter,
   output logic [7:0]             candidate_valid,
   output logic [7:0]             candidate_bank,
   output logic [7:0][38:0]       candidate_fields,
   output logic [7:0][7:0]        candidate_ahead,
+  output logic [1:0][11:0][7:0]  candidate_slot,
+  output logic [1:0]             all_candidates,
 
   output logic                   demand_bank,
   output logic                   target_bank,
@@ -39,14 +43,12 @@ module staging_buffer (
   logic [11:0][38:0] written_fields;
   logic [11:0][7:0] written_level;
   logic [1:0][11:0][7:0] valid_level;
-  logic [1:0][11:0][7:0] picked_slot;
   logic [1:0][11:0][38:0] fields;
   logic first_bank;
   logic [1:0][7:0][11:0] bank_match;
   logic [1:0][7:0][11:0] match_through;
   logic [1:0][7:0] bank_present;
   logic [1:0][7:0][7:0] bank_ahead;
-  logic [1:0][11:0][7:0] candidate_slot;
   logic [1:0][15:0] bank_entry;
   logic [1:0] demand_newest;
   logic [1:0] target_kind;
@@ -61,6 +63,8 @@ module staging_buffer (
   logic [1:0][3:0] valid_count;
   logic [1:0][7:0] picked_in_bank;
   logic [1:0] bank_empty;
+  logic [1:0][7:0] candidate_in_bank;
+  logic [1:0][11:0] entry_candidate;
   logic [3:0] written_count;
   logic [7:0] written_picked;
   logic [11:0] other_duplicate;
@@ -95,12 +99,8 @@ module staging_buffer (
     assign duplicate_next[slot] = hit[slot] && (other_duplicate[slot] || (install_filter_enable && filter_hit[slot]));
   end
 
-  // Each staged entry is held valid as the one-hot of its first-level bank, zero when empty, so
-  // that the candidate search starts at a flip-flop and the pick clears it bit by bit.
-  for (genvar bank = 0; bank < 2; bank++) begin : picks
-    assign picked_slot[bank] = candidate_slot[bank] & {12{picked_level}};
-  end
-
+  // each staged entry is held valid as the one-hot of its first-level bank, zero when empty, so
+  // that the candidate search starts at a flip-flop
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       valid_level <= '0;
@@ -129,19 +129,34 @@ module staging_buffer (
     end
   end
 
-  assign picked_in_bank[0] = picked_level & ~candidate_bank;
-  assign picked_in_bank[1] = picked_level & candidate_bank;
+  assign candidate_in_bank[0] = candidate_valid & ~candidate_bank;
+  assign candidate_in_bank[1] = candidate_valid & candidate_bank;
+  assign picked_in_bank[0] = picked_level & candidate_in_bank[0];
+  assign picked_in_bank[1] = picked_level & candidate_in_bank[1];
 
-  // The empty flags are decoded from the valid bits in the cycle after the pick, which keeps
-  // them out of the pick loop. The discard count is taken from the entry count less the picks.
-  assign bank_empty[0] = valid_level[0] == '0;
-  assign bank_empty[1] = valid_level[1] == '0;
+  for (genvar bank = 0; bank < 2; bank++) begin : empties
+    for (genvar slot = 0; slot < 12; slot++) begin : slots
+      assign entry_candidate[bank][slot] = valid_level[bank][slot] == '0 || candidate_slot[bank][slot] != '0;
+    end
+    assign all_candidates[bank] = &entry_candidate[bank];
+  end
 
+  // a bank is left empty by the pick when all its entries are candidates and all of them are
+  // picked; the empty flags are registered, so that the read grant starts at a register, and the
+  // discard count is kept as the overwritten bank's entries and its picks
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      bank_empty <= '1;
       written_count <= '0;
       written_picked <= '0;
     end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_write[bank]) begin
+          bank_empty[bank] <= (hit & ~duplicate_next) == '0;
+        end else begin
+          bank_empty[bank] <= emptied[bank];
+        end
+      end
       if (write_valid) begin
         written_count <= write_bank ? valid_count[1] : valid_count[0];
         written_picked <= write_bank ? picked_in_bank[1] : picked_in_bank[0];
@@ -234,8 +249,8 @@ module staging_buffer (
     end
   end
 
-  // Candidate of each first-level bank, its first entry in the picker's order (the first bank's
-  // slots, then the other bank's), prepared from registered state before l1_busy arrives.
+  // candidate of each first-level bank, its first entry in the picker's order (the first bank's
+  // slots, then the other bank's), prepared from registered state before l1_busy arrives
   assign candidate_valid = bank_present[0] | bank_present[1];
 
   for (genvar level = 0; level < 8; level++) begin : candidates

@@ -1,6 +1,7 @@
 module writeback_queue (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        ready_reset_n,
   input  logic        scan_en,
 
   input  logic        vic_valid,
@@ -152,8 +153,8 @@ module writeback_queue (
   end
 
   // ready falls with the asynchronously asserted reset
-  assign vic_ready = ready && reset_n;
-  assign res_ready = ready && reset_n;
+  assign vic_ready = ready && ready_reset_n;
+  assign res_ready = ready && ready_reset_n;
 
   // head of the queue, registered so that the grant, the probes and the hash start from a flip-flop
   assign head_load = writeback_grant || count == 5'd0;

@@ -80,6 +80,16 @@ given in the record.
      - not run
      - 7,357.8
      - p4_occupied_bits.rst (not kept)
+   * - P5
+     - revision A
+     - placement
+     - -8.9
+     - -0.02
+     - not run
+     - not run
+     - not run
+     - 7,418.1
+     - p5_registered_clears.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.
