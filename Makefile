@@ -39,7 +39,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: help model cases bench function early ci synth floorplan place place-images run-images cell-count \
+.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish place-images run-images cell-count \
 	check-floorplan clean-flow
 
 help:
@@ -50,6 +50,7 @@ help:
 	@echo "make early [REV=a|b]                   signoff --early on the placed database"
 	@echo "make ci                                the checks of every landing (scripts/ci.sh)"
 	@echo "make synth|floorplan|place [REV=a|b]   flow through placement, with its report"
+	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
 	@echo "make place-images [REV=a|b]            cells, density, congestion and supply pictures"
 	@echo "make run-images RUN=p3 [REV=a|b]       pictures for a run record in runs/images"
 	@echo "make cell-count [REV=a|b]              cells and area per module"
@@ -71,6 +72,8 @@ endif
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/floorplan.toml flow/pins.tcl flow/floorplan_post.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/common.mk flow/rev$(REV).mk
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_post.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/parasitics.tcl constraints/flow.sdc
+FINISH_SCRIPTS := flow/final_pre.tcl
 
 $(FLOW_BUILD)/floorplan/floorplan.tcl: $(FLOORPLAN_SCRIPTS)
 	$(PYTHON) flow/floorplan.py --revision $(REV) --out $(FLOW_BUILD)/floorplan
@@ -78,6 +81,14 @@ $(FLOW_BUILD)/floorplan/floorplan.tcl: $(FLOORPLAN_SCRIPTS)
 
 $(FLOW_BUILD)/floorplan/place.stamp: $(PLACE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/3_*
+	touch $@
+
+$(FLOW_BUILD)/floorplan/cts.stamp: $(CTS_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+$(FLOW_BUILD)/floorplan/finish.stamp: $(FINISH_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/6_*
 	touch $@
 
 floorplan: synth $(FLOW_BUILD)/floorplan/floorplan.tcl
@@ -88,6 +99,20 @@ floorplan: synth $(FLOW_BUILD)/floorplan/floorplan.tcl
 place: floorplan $(FLOW_BUILD)/floorplan/place.stamp
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# clock tree with timing repair, global route with its repair, detailed route, and the final
+# database, GDS and reports; each stage starts from the saved database of the one before
+cts: place $(FLOW_BUILD)/floorplan/cts.stamp
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route $(FLOW_BUILD)/floorplan/finish.stamp
+	$(ORFS) finish
 
 place-images:
 	mkdir -p $(FLOW_REPORTS)/images

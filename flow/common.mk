@@ -54,3 +54,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_REPORT_METRICS = 1
+
+# every stage from here on repairs setup at the slow corner and hold at the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Timing is repaired in the hook after the SRAM clock pins are back on the tree and the port
+# budgets have been taken again from it.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
