@@ -718,6 +718,19 @@ module pombal_btb_tb;
 
   always @(posedge req_ready) ready_rise_ns = $realtime;
 
+  // apb_pready is low from the first pclk edge after presetn falls. The power-on reset is left
+  // out, because the bridge may not have been reset before its first edge
+  bit apb_reset_armed;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b1) begin
+      apb_reset_armed = 1'b1;
+    end else if (apb_reset_armed) begin
+      #0.001;
+      if (apb_pready !== 1'b0) fail("apb_pready is high after a pclk edge with presetn low");
+    end
+  end
+
   always @(posedge clk) begin
     busy_at[cycle % 4096] = l1_busy;
     if (reset_seen || rst_n !== 1'b1) begin
@@ -1769,6 +1782,66 @@ module pombal_btb_tb;
     apb_expect("a write served after the core-reset window", ADDRESS_CONTROL, 32'h3, '1);
     wait_clear();
     write_control(3'b111);
+
+    resets_apb_reset_at_response();
+    resets_test_mode();
+  endtask
+
+  // an APB reset in the cycle in which pready is high abandons the transfer, pready is low from
+  // the next pclk edge, and the first transfer after the reset is served normally
+  task automatic resets_apb_reset_at_response();
+    apb_start(1'b0, ADDRESS_ARRAY_INDEX, 32'h0);
+    wait (apb_pready === 1'b1);
+    #2.0;
+    presetn = 1'b0;
+    apb_finish();
+    if (!apb_aborted) fail("a transfer whose pready rose just before an APB reset was not abandoned by it");
+    repeat (3) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    apb_transfer(1'b0, ADDRESS_CONTROL, 32'h0);
+    if (apb_error !== 1'b0 || apb_data !== 32'h7) fail($sformatf("first APB transfer after an APB reset at a response: CONTROL %h, pslverr %b", apb_data, apb_error));
+  endtask
+
+  // edges from the release of rst_n at a falling clk edge to the first edge with req_ready high
+  task automatic release_to_ready(output int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (req_ready !== 1'b1 && edges < 1000);
+    @(negedge clk);
+  endtask
+
+  // test_mode bypasses the reset synchronizers, so the table clear starts two edges earlier and
+  // the APB side sees the core out of reset as soon as rst_n rises
+  task automatic resets_test_mode();
+    int functional_edges;
+    int test_edges;
+    release_to_ready(functional_edges);
+    test_mode = 1'b1;
+    release_to_ready(test_edges);
+    $display("req_ready rose %0d edges after rst_n in functional mode and %0d in test mode", functional_edges, test_edges);
+    if (functional_edges - test_edges != 2) begin
+      fail($sformatf("req_ready rose %0d edges after rst_n in test mode and %0d in functional mode, 2 fewer expected", test_edges, functional_edges));
+    end
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    #50.0;
+    @(posedge pclk);
+    #1.0;
+    rst_n = 1'b1;
+    apb_transfer(1'b1, ADDRESS_CONTROL, 32'h3);
+    if (apb_error !== 1'b0) fail("test mode: a CONTROL write whose setup phase ends at the first pclk edge after rst_n rises completed with pslverr");
+    apb_expect("test mode: a write served right after core reset", ADDRESS_CONTROL, 32'h3, '1);
+    wait_clear();
+    write_control(3'b111);
+    test_mode = 1'b0;
   endtask
 
   // APB registers and array access
@@ -1945,6 +2018,42 @@ module pombal_btb_tb;
     if (value != 1) fail($sformatf("req_ready was low for %0d cycles during an escalated array access, 1 expected", value));
     wait_cycles(40);
     apb_expect("R5: array read data", ADDRESS_ARRAY_DATA_LOW, 32'h89AB_CDEF, '1);
+
+    counter_write_under_traffic();
+  endtask
+
+  // REQUESTS written while a request is taken at every edge is cleared and counts on from the
+  // write. The write cycle is not seen at the ports, so the count is bounded by the requests taken
+  // after the transfer completed and after it started
+  task automatic counter_write_under_traffic();
+    logic [31:0] bits;
+    logic [31:0] value;
+    int          total;
+    int          taken_at_completion;
+    int          after_start;
+    int          after_completion;
+    write_control(3'b000);
+    taken_at_completion = -1;
+    total = 0;
+    for (int index = 0; index < 200 || apb_go; index++) begin
+      bits = random_next();
+      drive_request({scenario_region(21 + int'(bits[1:0])), bits[11:0]});
+      total++;
+      if (index == 100) apb_start(1'b1, ADDRESS_REQUESTS, 32'h5A5A_5A5A);
+      if (index > 100 && !apb_go && taken_at_completion < 0) taken_at_completion = total;
+    end
+    @(negedge clk);
+    req_valid = 1'b0;
+    after_start = total - 101;
+    after_completion = total - taken_at_completion;
+    if (apb_error !== 1'b0) fail("a write of REQUESTS under traffic completed with pslverr");
+    wait_cycles(40);
+    apb_read(ADDRESS_REQUESTS, value);
+    $display("REQUESTS written under traffic: %0d, %0d taken after the transfer started and %0d after it completed", value, after_start, after_completion);
+    if (int'(value) < after_completion || int'(value) > after_start) begin
+      fail($sformatf("REQUESTS written under traffic reads %0d, between %0d and %0d expected", value, after_completion, after_start));
+    end
+    write_control(3'b111);
   endtask
 
   // write-back ports
@@ -2981,6 +3090,7 @@ module pombal_btb_tb;
     fail_count = 0;
     first_failure = "";
     reset_seen = 1'b1;
+    apb_reset_armed = 1'b0;
     ready_rise_ns = 0.0;
     apb_done_ns = 0.0;
     check_sound = 1'b1;
