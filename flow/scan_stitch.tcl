@@ -171,6 +171,19 @@ dict for {port chains} $chain_clocks {
       set flops [lreverse $flops]
     }
 
+    # Falling-edge flops lead the chain. One behind a rising-edge flop would take the bit that
+    # its predecessor has just shifted in, so that neither could be loaded on its own.
+    set falling {}
+    set rising {}
+    foreach inst $flops {
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        lappend falling $inst
+      } else {
+        lappend rising $inst
+      }
+    }
+    set flops [concat $falling $rising]
+
     # The chain ends on its last flop that takes no data from the other clock, which keeps
     # every synchronizer's first stage off the chain ends.
     for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
