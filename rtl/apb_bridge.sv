@@ -137,9 +137,6 @@ module apb_bridge (
           if (apb_psel && apb_penable) begin
             apb_pready <= 1'b0;
             state <= IDLE;
-          end else if (core_in_reset) begin
-            apb_prdata <= '0;
-            apb_pslverr <= 1'b1;
           end
         end
       endcase
