@@ -83,8 +83,11 @@ class Floorplan:
         self.slots = []
         self.channels = []
         x = self.core_x0
-        lower = self.core_y0
-        upper = snap_up(lower + self.macro_h, self.core_y0, self.row_h)
+        # The SRAM pins are 24 nm squares under the macro's M4 obstruction, reachable only along
+        # an M4 track, so each macro row starts on the track grid.
+        track = c["macro_track_pitch_um"]
+        lower = snap_up(self.core_y0, 0.0, track)
+        upper = snap_up(snap_up(lower + self.macro_h, self.core_y0, self.row_h), 0.0, track)
         for _ in range(c["macro_groups"]):
             mirrored = snap_up(x, self.core_x0, self.site_w)
             plain = snap_up(mirrored + self.macro_w + c["channel_um"], self.core_x0, self.site_w)
