@@ -53,6 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_REPORT_METRICS = 1
 
 # every stage from here on repairs setup at the slow corner and hold at the fast one

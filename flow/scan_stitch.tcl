@@ -147,6 +147,20 @@ proc connect_output {block index net} {
   [$buffer findITerm Y] connect $port_net
 }
 
+# lock-up latch on the chain's clock port, placed at the first falling-edge flop behind it
+proc lockup_latch {block chain port input target} {
+  set master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)]
+  set latch [odb::dbInst_create $block $master scan_lockup_$chain]
+  set output [odb::dbNet_create $block scan_lockup_out_$chain]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect [[$block findBTerm $port] getNet]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$target getLocation]
+  $latch setPlacementStatus PLACED
+  utl::info FLW 46 "scan chain $chain: lock-up latch ahead of its falling-edge flops"
+  return $output
+}
+
 set chain_count 0
 dict for {port chains} $chain_clocks {
   if {![dict exists $members $port]} {
@@ -171,23 +185,34 @@ dict for {port chains} $chain_clocks {
       set flops [lreverse $flops]
     }
 
-    # Falling-edge flops lead the chain. One behind a rising-edge flop would take the bit that
-    # its predecessor has just shifted in, so that neither could be loaded on its own.
+    # Falling-edge flops go together where the first of them comes in the order, behind a
+    # lock-up latch that is open while the clock is low. The latch hands on the bit from before
+    # the rising edge, so a falling-edge flop behind a rising-edge one is a stage of its own, and
+    # both chain ends stay on rising-edge flops for the port budgets.
     set falling {}
     set rising {}
     foreach inst $flops {
       if {[string match SDFL* [[$inst getMaster] getName]]} {
+        if {[llength $falling] == 0} {
+          set insert [llength $rising]
+        }
         lappend falling $inst
       } else {
         lappend rising $inst
       }
     }
-    set flops [concat $falling $rising]
+    if {[llength $falling] > 0} {
+      set insert [expr {max(1, min($insert, [llength $rising] - 1))}]
+      set flops [concat [lrange $rising 0 [expr {$insert - 1}]] [list lockup] $falling \
+        [lrange $rising $insert end]]
+    }
 
     # The chain ends on its last flop that takes no data from the other clock, which keeps
     # every synchronizer's first stage off the chain ends.
     for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
-      if {![crossing_receiver [lindex $flops $last] $domains]} {
+      set inst [lindex $flops $last]
+      if {$inst ne "lockup" && [string match SDFH* [[$inst getMaster] getName]] &&
+          ![crossing_receiver $inst $domains]} {
         break
       }
     }
@@ -196,11 +221,15 @@ dict for {port chains} $chain_clocks {
     # SDFH and SDFL have only QN, so the shifted data inverts at every stage
     set previous [connect_input $block $chain]
     foreach inst $flops {
+      if {$inst eq "lockup"} {
+        set previous [lockup_latch $block $chain $port $previous [lindex $falling 0]]
+        continue
+      }
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
     connect_output $block $chain $previous
-    utl::info FLW 44 "scan chain $chain on $port: [llength $flops] flops"
+    utl::info FLW 44 "scan chain $chain on $port: [llength [lsearch -all -not $flops lockup]] flops"
     incr chain_count
     incr index
   }

@@ -20,6 +20,7 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF([HL])")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LOCKUP_LATCH = re.compile(r"^DLL")
 
 # A flop's output is delayed behind its clock in simulation. The netlist has no delays, and a
 # flop on a deeper branch of a gated or buffered clock would otherwise take its neighbor's new
@@ -175,6 +176,8 @@ def next_stage(netlist, net, scan_out):
             base = KIT_CELL.match(master).group(1) if KIT_CELL.match(master) else master
             if SCAN_FLOP.match(base) and pin == "SI":
                 found.append((name, inversions))
+            elif LOCKUP_LATCH.match(base) and pin == "D":
+                found.append((name, inversions))
             elif BUFFER.match(base) or INVERTER.match(base):
                 outputs = [net for pin_name, net in netlist.instances[name][1].items()
                            if pin_name == "Y"]
@@ -239,6 +242,14 @@ def trace_chains(netlist):
                 break
             on_chain.add(name)
             master, connections = netlist.instances[name]
+            if LOCKUP_LATCH.match(KIT_CELL.match(master).group(1)):
+                port, clock_inversions = clock_source(netlist, connections.get("CLK"))
+                if port != clock or clock_inversions % 2:
+                    error = f"chain {index}: lock-up latch {name} is not open on the low phase of {clock}"
+                    break
+                flops.append((name, "lockup"))
+                net = connections.get("Q")
+                continue
             edge = "rise" if SCAN_FLOP.match(KIT_CELL.match(master).group(1)).group(1) == "H" else "fall"
             port, clock_inversions = clock_source(netlist, connections.get("CLK"))
             if port != clock:
@@ -267,12 +278,14 @@ def trace_chains(netlist):
 
 # Scan input bit n is driven 3/4 of a period after rising edge n and scan_out is sampled just
 # before that. In quarter periods a rising edge falls on 4c and a falling edge on 4c + 2.
+# A lock-up latch, open while the clock is low, hands on at the falling edge the bit that it held
+# from before the rising edge, so it counts as a rising-edge stage that stores nothing of its own.
 def shift_latency(flops):
     arrival = 3
     junctions = 0
     previous = None
     for _, edge in flops:
-        phase = 0 if edge == "rise" else 2
+        phase = 2 if edge == "fall" else 0
         arrival = arrival + 1 + (phase - arrival - 1) % 4
         if previous == "rise" and edge == "fall":
             junctions += 1
@@ -283,6 +296,10 @@ def shift_latency(flops):
     return cycles, junctions
 
 
+def stored(chain):
+    return sum(1 for _, edge in chain["flops"] if edge != "lockup")
+
+
 def write_chain_header(chains, out_dir):
     ordered = sorted(chains, key=lambda chain: chain["index"], reverse=True)
 
@@ -290,7 +307,7 @@ def write_chain_header(chains, out_dir):
         return "{" + ", ".join(f"{width}'d{value}" for value in values) + "}"
 
     lines = [
-        f"localparam logic [255:0] CHAIN_FLOPS = {vector([len(chain['flops']) for chain in ordered], 32)};",
+        f"localparam logic [255:0] CHAIN_FLOPS = {vector([stored(chain) for chain in ordered], 32)};",
         f"localparam logic [255:0] CHAIN_LATENCY = "
         f"{vector([shift_latency(chain['flops'])[0] for chain in ordered], 32)};",
         f"localparam logic [7:0] CHAIN_PARITY = {vector([chain['parity'] for chain in ordered], 1)};",
@@ -332,9 +349,10 @@ def main():
             for chain in chains:
                 flops = chain["flops"]
                 rising = sum(1 for _, edge in flops if edge == "rise")
+                falling = sum(1 for _, edge in flops if edge == "fall")
                 cycles, junctions = shift_latency(flops)
-                print(f"{chain['index']:5}  {chain['clock']:5}  {len(flops):5}  {rising:6}  "
-                      f"{len(flops) - rising:7}  {junctions:12}  {'odd' if chain['parity'] else 'even':9}  {cycles:12}")
+                print(f"{chain['index']:5}  {chain['clock']:5}  {stored(chain):5}  {rising:6}  "
+                      f"{falling:7}  {junctions:12}  {'odd' if chain['parity'] else 'even':9}  {cycles:12}")
             write_chain_header(chains, out_dir)
             misordered = 0
             for chain in chains:
