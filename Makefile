@@ -21,7 +21,7 @@ bench:
 
 # sign-off checks that need no layout; each level writes to its own folder
 function:
-	signoff run signoff/pombal_btb_rev$(REV).toml --only lock,design,bench,mutants -j 6 \
+	signoff run signoff/pombal_btb_rev$(REV).toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out build/signoff/function_rev$(REV)
 
 early:
@@ -39,22 +39,27 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish place-images run-images cell-count \
+.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan clean-flow
 
 help:
 	@echo "make model                             reference model's unit tests"
 	@echo "make cases                             regenerate tests/cases from the reference model"
 	@echo "make bench                             every run of the testbench in Verilator"
-	@echo "make function [REV=a|b]                signoff: lock, design, bench and mutants"
+	@echo "make function [REV=a|b]                signoff: lock, design, bench, coverage and mutants"
 	@echo "make early [REV=a|b]                   signoff --early on the placed database"
 	@echo "make ci                                the checks of every landing (scripts/ci.sh)"
 	@echo "make synth|floorplan|place [REV=a|b]   flow through placement, with its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
+	@echo "make views [REV=a|b]                   abstract LEF and Liberty at each corner"
+	@echo "make scan-shift|reset-sim [REV=a|b]    scan shift and four-state reset simulations of 6_final.v"
+	@echo "make signoff                           both levels from the checkout, signoff run, own checks"
 	@echo "make place-images [REV=a|b]            cells, density, congestion and supply pictures"
 	@echo "make run-images RUN=p3 [REV=a|b]       pictures for a run record in runs/images"
 	@echo "make cell-count [REV=a|b]              cells and area per module"
 	@echo "make check-floorplan                   floorplan and scan checks on both placed revisions"
+	@echo "make check-layout                      the same checks and the M7 wires on both final databases"
+	@echo "make clock-report [REV=a|b]            insertion delay, skew and clock slew of the final database"
 
 # Revision B takes revision A's netlist as it is.
 ifeq ($(REV),a)
@@ -114,6 +119,27 @@ route: grt
 finish: route $(FLOW_BUILD)/floorplan/finish.stamp
 	$(ORFS) finish
 
+# hand-off views: abstract LEF and one Liberty model a corner, each corner in a session of its
+# own, since with both loaded the fast model takes the slow clock-to-output
+views:
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+
+# gate-level simulations of a netlist or database: a pattern through every scan chain, and the
+# control outputs known after a four-state reset; the RTL's reset run goes through Yosys
+GATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+scan-shift:
+	scripts/scan_shift.sh $(GATE_NETLIST) build/gatesim/scan_shift_rev$(REV)
+
+reset-sim:
+	scripts/reset_sim.sh $(GATE_NETLIST) build/gatesim/reset_sim_rev$(REV)
+	scripts/reset_sim.sh --rtl rtl build/gatesim/reset_sim_rtl
+
+# both levels to GDS, the whole sign-off run and the project's own checks; takes hours
+signoff:
+	scripts/signoff.sh
+
 place-images:
 	mkdir -p $(FLOW_REPORTS)/images
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb IMAGE_DIR=$(FLOW_REPORTS)/images QT_QPA_PLATFORM=offscreen \
@@ -130,11 +156,23 @@ cell-count:
 	$(PYTHON) flow/cell_count.py $(FLOW_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/cell_count.txt
 
 # CI places revision A only: make check-floorplan REVB_STAGE=2_floorplan
+REVA_STAGE ?= 3_place
 REVB_STAGE ?= 3_place
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py \
-		--reva build/flow/reva/results/asap7/pombal_btb_reva/base/3_place.odb \
+		--reva build/flow/reva/results/asap7/pombal_btb_reva/base/$(REVA_STAGE).odb \
 		--revb build/flow/revb/results/asap7/pombal_btb_revb/base/$(REVB_STAGE).odb
+
+# the same checks on both final databases, with the M7 reservation on the routed wires
+check-layout:
+	$(MAKE) --no-print-directory check-floorplan REVA_STAGE=6_final REVB_STAGE=6_final
+
+# insertion delay, skew at the port registers and the SRAMs, and clock slew, at SS
+CLOCK_STAGE ?= 6_final
+clock-report:
+	ODB_FILE=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb \
+		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+		openroad -no_splash -exit scripts/clock_report.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

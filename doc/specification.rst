@@ -541,10 +541,12 @@ Scan and clock gating
 Full scan uses eight chains, seven in ``core_clk`` and one in ``apb_clk``, so
 no chain crosses a domain. Flip-flops are swapped and stitched by the flow's
 own scan insertion. The channels' falling-edge registers become the kit's
-falling-edge scan flip-flop, and a chain that holds falling-edge flip-flops
-has them ahead of its rising-edge ones, so that every flip-flop is one shift
-stage and no lock-up latch is needed. The kit's scan flip-flop has only an
-inverted output, so chains invert. The flip-flops of ``reset_sync`` are the
+falling-edge scan flip-flop. A chain that holds falling-edge flip-flops has
+them together, behind a lock-up latch that is open while the clock is low, so
+that every flip-flop is one shift stage. Both ends of every chain are
+rising-edge flip-flops, which keeps the scan ports within their budgets of
+half a shift period. The kit's scan flip-flop has only an inverted output, so
+chains invert. The flip-flops of ``reset_sync`` are the
 only ones off the chains, and ``test_mode`` bypasses the synchronizers so that
 the scan controls every other reset. The scan ports stand in the RTL from the
 start so that the pin plan never changes.

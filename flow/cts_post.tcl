@@ -84,3 +84,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# the tree's and the repair's buffers come without supply connections
+global_connect

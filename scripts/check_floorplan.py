@@ -10,6 +10,9 @@ import odb
 
 RESULTS = "build/flow/rev{rev}/results/asap7/pombal_btb_rev{rev}/base/3_place.odb"
 CHAIN_CLOCKS = {"clk": range(0, 7), "pclk": range(7, 8)}
+SLVT_LIMIT = 0.25
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
 
 
 class Checks:
@@ -46,6 +49,14 @@ def std_cells(block):
     return [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
 
+def is_filler(inst):
+    return inst.getMaster().getType() == "CORE_SPACER"
+
+
+def is_tap(inst):
+    return inst.getMaster().getType() == "CORE_WELLTAP"
+
+
 def macros(block, master):
     return [inst for inst in block.getInsts() if inst.getMaster().getName() == master]
 
@@ -63,9 +74,10 @@ def area(box):
 
 def utilization(block):
     core = block.getCoreArea()
-    cells = sum(area(inst.getBBox()) for inst in std_cells(block))
+    cells = sum(area(inst.getBBox()) for inst in std_cells(block) if not is_filler(inst))
     hard = sum(area(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock())
-    return cells / (area(core) - hard)
+    rows = sum(area(row.getBBox()) for row in block.getRows())
+    return cells, area(core) - hard, rows
 
 
 def pin_side(block, bterm):
@@ -105,9 +117,57 @@ def m7_stripes(block):
     return sorted(stripes)
 
 
-def via_layers(shape):
-    via = shape.getTechVia() or shape.getBlockVia()
-    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+def m7_spans(shape):
+    """West and east edges of a wire or special wire shape on M7, a via by its own M7 enclosure."""
+    if not shape.isVia():
+        return [(shape.xMin(), shape.xMax())] if shape.getTechLayer().getName() == "M7" else []
+    via = shape.getTechVia()
+    if via is None:
+        via = shape.getBlockVia() if isinstance(shape, odb.dbSBox) else shape.getVia()
+    x, _ = shape.getViaXY()
+    return [(x + box.xMin(), x + box.xMax()) for box in via.getBoxes()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7"]
+
+
+def routed_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.shape
+
+
+def m7_patches(wire):
+    """West and east edges of the router's M7 patches, which the path iterator leaves out."""
+    # The patch offsets are read from the wire's raw data, since the decoder's getRect returns nothing
+    # to Python. A patch lies relative to the point before it, on the decoder's current layer.
+    offsets = [[wire.getData(index + step) for step in range(4)] for index in range(wire.length())
+               if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT]
+    if not offsets:
+        return []
+    spans = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = 0
+    while (opcode := decoder.next()) != decoder.END_DECODE:
+        if opcode == decoder.POINT:
+            x = decoder.getPoint()[0]
+        elif opcode == decoder.POINT_EXT:
+            x = decoder.getPoint_ext()[0]
+        elif opcode == decoder.RECT:
+            left, _, right, _ = offsets.pop(0)
+            if decoder.getLayer().getName() == "M7":
+                spans.append((x + min(left, right), x + max(left, right)))
+    if offsets:
+        raise RuntimeError(f"{wire.getNet().getName()}: {len(offsets)} patches not decoded")
+    return spans
+
+
+def in_stripes(spans, stripes):
+    return [(left, right) for left, right in spans
+            if any(left < east and right > west for west, east in stripes)]
 
 
 def asynchronous(iterm):
@@ -162,6 +222,9 @@ def scan_source(net, flops, limit=50):
         inst = driver.getInst()
         if inst.getName() in flops:
             return inst.getName()
+        if inst.getName().startswith("scan_lockup_"):
+            net = inst.findITerm("D").getNet()
+            continue
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         if len(inputs) != 1:
             return None
@@ -188,7 +251,7 @@ def crossing_receiver(inst, domains):
     return False
 
 
-def check_revision(checks, rev, block, config, width_a):
+def check_revision(checks, rev, block, config, plan, width_a):
     tag = f"rev{rev}"
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -196,10 +259,42 @@ def check_revision(checks, rev, block, config, width_a):
     limit = (1 - config["strip_fraction"]) * width_a
 
     # utilization: standard cells and taps over the core that the macros leave free
-    value = utilization(block)
+    # The outline is sized from the scan netlist, so the target is judged until the clock tree;
+    # afterwards the tree and the repairs add cells, and the figure is only reported.
+    cells, free, rows = utilization(block)
+    value = cells / free
     target = config["utilization"] if rev == "a" else config["utilization_revb"]
-    checks.result(f"{tag} utilization", abs(value - target) <= 0.03,
-                  f"{value:.3f} (cells and taps over the core the macros leave free), planned {target:.3f} +- 0.03")
+    detail = (f"{value:.3f} ({cells / dbu ** 2:.0f} um2 of cells and taps over {free / dbu ** 2:.0f} um2 of core "
+              f"that the macros leave free, fillers and decaps left out), planned {target:.3f} +- 0.03; "
+              f"{cells / rows:.3f} of the row area, which also leaves out the keep-outs")
+    tree = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+    if tree:
+        print(f"NOTE {tag} utilization after the clock tree, not judged: {detail}")
+    else:
+        checks.result(f"{tag} utilization", abs(value - target) <= 0.03, detail)
+
+    # Vt mix of the logic cells
+    flavors = defaultdict(int)
+    unknown = []
+    for inst in std_cells(block):
+        if is_tap(inst) or is_filler(inst):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", inst.getMaster().getName())
+        if match:
+            flavors[match.group(1)] += 1
+        else:
+            unknown.append(inst.getMaster().getName())
+    total = sum(flavors.values())
+    share = flavors["SL"] / total if total else 1.0
+    detail = (f"cells of unknown Vt: {', '.join(sorted(set(unknown))[:5])}" if unknown else
+              f"{flavors['SL']} SLVT of {total} cells ({100 * share:.2f}%, at most {100 * SLVT_LIMIT:.0f}%), "
+              f"LVT {flavors['L']}, RVT {flavors['R']}; clock-tree and repair cells counted, taps, fillers and "
+              "decaps not")
+    # the share is a target of the implemented block, judged from placement on, where repair sets the Vt
+    if any(is_placed(inst) for inst in std_cells(block) if not is_tap(inst)):
+        checks.result(f"{tag} SLVT share", total > 0 and not unknown and share <= SLVT_LIMIT, detail)
+    else:
+        print(f"NOTE {tag} SLVT share before placement, not judged: {detail}")
 
     # SRAM columns from the west: MY then R0 around each channel, R0 abutting the next MY
     halo = round(config["macro_halo_um"] * dbu)
@@ -208,6 +303,7 @@ def check_revision(checks, rev, block, config, width_a):
     columns = defaultdict(list)
     for inst in rams:
         columns[inst.getBBox().xMin()].append(inst)
+    slots = {(round(x * dbu), round(y * dbu)): orient for x, y, orient in plan.slots}
     problems = []
     if len(rams) != 4 * config["macro_groups"]:
         problems.append(f"{len(rams)} instances of {config['macro_master']}")
@@ -221,14 +317,15 @@ def check_revision(checks, rev, block, config, width_a):
             box = inst.getBBox()
             if inst.getOrient() != wanted:
                 problems.append(f"{inst.getName()} is {inst.getOrient()}, not {wanted}")
-            if (box.xMin() - core.xMin()) % site.getWidth() or (box.yMin() - core.yMin()) % site.getHeight():
-                problems.append(f"{inst.getName()} off the site and row grid")
+            if slots.get((box.xMin(), box.yMin())) != inst.getOrient():
+                problems.append(f"{inst.getName()} at {um(block, box.xMin()):.3f} {um(block, box.yMin()):.3f} um "
+                                f"{inst.getOrient()}, on no planned slot")
             if not inst.getPlacementStatus() in ("LOCKED", "FIRM", "FIXED"):
                 problems.append(f"{inst.getName()} is not fixed")
             if box.xMax() > limit * dbu:
                 problems.append(f"{inst.getName()} east of 95% of the revision A width")
-        if len(stack) != 2 or stack[0].getBBox().yMin() != core.yMin():
-            problems.append(f"column at {um(block, x)} um is not two macros from the south edge")
+        if len(stack) != 2:
+            problems.append(f"column at {um(block, x)} um holds {len(stack)} macros")
         if previous is not None:
             gap = um(block, x - previous)
             if index % 2 == 1 and not 9.0 <= gap <= 11.0:
@@ -237,7 +334,8 @@ def check_revision(checks, rev, block, config, width_a):
                 problems.append(f"gap of {gap:.3f} um between groups at {um(block, x):.3f} um")
         previous = max(inst.getBBox().xMax() for inst in stack)
     checks.result(f"{tag} macros", not problems,
-                  "; ".join(problems[:5]) or f"{len(columns) // 2} groups of MY and R0 pairs from the south-west corner")
+                  "; ".join(problems[:5]) or f"{len(columns) // 2} groups of MY and R0 pairs from the south-west corner, "
+                  "each macro on its planned slot")
 
     # keep-out: no row within the halo of a macro, and once placed no cell either
     placed = all(is_placed(inst) for inst in std_cells(block))
@@ -287,7 +385,7 @@ def check_revision(checks, rev, block, config, width_a):
         if box is None:
             problems.append(f"{name} has no single pin")
             continue
-        pins[name] = (box.xMin(), box.yMin(), box.xMax(), box.yMax(), tuple(sorted(layers)))
+        pins[name] = (box.xMin(), box.yMin(), box.xMax(), box.yMax(), tuple(sorted(layers)), side)
         if want_side is None:
             problems.append(f"{name} belongs to no pin group")
         elif side != want_side:
@@ -310,7 +408,10 @@ def check_revision(checks, rev, block, config, width_a):
 
     # M7 reservation
     stripes = m7_stripes(block)
+    planned = [(round(left * dbu), round(right * dbu)) for left, right in plan.m7_reservation(rev)]
     problems = []
+    if [(left, right) for left, right, _, _ in stripes] != planned:
+        problems.append(f"{len(stripes)} M7 obstructions, {len(planned)} planned stripes, not at the same places")
     tracks = block.findTrackGrid(block.getTech().findLayer("M7")).getGridX()
     reserved = [x for x in tracks if any(left < x < right for left, right, _, _ in stripes)]
     share = len(reserved) / len(tracks) if tracks else 0
@@ -324,33 +425,60 @@ def check_revision(checks, rev, block, config, width_a):
         problems.append("stripes are not evenly spaced")
     if not 0.32 <= share <= 0.345:
         problems.append(f"{share:.3f} of the M7 tracks reserved")
+    special = 0
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
-                layers = via_layers(shape) if shape.isVia() else [shape.getTechLayer().getName()]
-                if "M7" not in layers:
-                    continue
-                for left, right, _, _ in stripes:
-                    if shape.xMin() < right and shape.xMax() > left:
-                        problems.append(f"{net.getName()} M7 shape at {um(block, shape.xMin()):.3f} um")
+                special += 1
+                for left, _ in in_stripes(m7_spans(shape), planned):
+                    problems.append(f"{net.getName()} special M7 shape at {um(block, left):.3f} um")
     checks.result(f"{tag} M7 reservation", not problems,
-                  "; ".join(problems[:5]) or f"{len(stripes)} stripes, {len(reserved)} of {len(tracks)} tracks "
-                  f"({share:.3f}), no supply shape inside")
+                  "; ".join(problems[:5]) or f"{len(stripes)} stripes at the planned places, {len(reserved)} of "
+                  f"{len(tracks)} tracks ({share:.3f}), none of {special} special wire shapes inside")
+
+    # Routed wires are held to the plan's stripes rather than to the obstructions, so that a lost
+    # obstruction cannot hide a wire.
+    routed = 0
+    shapes = 0
+    problems = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        for shape in routed_shapes(wire):
+            shapes += 1
+            for left, right in in_stripes(m7_spans(shape), planned):
+                kind = "via" if shape.isVia() else "wire"
+                problems.append(f"{net.getName()} M7 {kind} at {um(block, left):.3f} to {um(block, right):.3f} um")
+        patches = m7_patches(wire)
+        shapes += len(patches)
+        for left, right in in_stripes(patches, planned):
+            problems.append(f"{net.getName()} M7 patch at {um(block, left):.3f} to {um(block, right):.3f} um")
+    if not routed:
+        print(f"NOTE {tag} M7 routed wires: not applicable, no routes in this database")
+    else:
+        checks.result(f"{tag} M7 routed wires", not problems,
+                      "; ".join(problems[:5]) + (f" and {len(problems) - 5} more" if len(problems) > 5 else "") or
+                      f"none of {shapes} wire, via and M7 patch shapes of {routed} routed nets in a reserved track")
 
     # scan: every flop but the asynchronous reset synchronizer cells is a scan cell on scan_en
     problems = []
     scan = []
+    lockups = []
     for inst in std_cells(block):
         master = inst.getMaster().getName()
         if master.startswith("SDF"):
             scan.append(inst)
             if through_buffers(inst.findITerm("SE").getNet()) != "scan_en":
                 problems.append(f"{inst.getName()} SE is not on scan_en")
+        elif master.startswith("DLL") and inst.getName().startswith("scan_lockup_"):
+            lockups.append(inst)
         elif re.match(r"(DFF|DHL|DLL)", master):
             if not any(asynchronous(inst.findITerm(pin)) for pin in ("RESETN", "SETN")):
                 problems.append(f"{inst.getName()} ({master}) is neither a scan cell nor reset synchronizer")
     checks.result(f"{tag} scan cells", not problems and scan,
-                  "; ".join(problems[:5]) or f"{len(scan)} scan flops, SE on scan_en")
+                  "; ".join(problems[:5]) or f"{len(scan)} scan flops, SE on scan_en, {len(lockups)} lock-up latches")
 
     if not placed:
         print(f"NOTE {tag} scan chains: not checked, since chains are stitched after global placement and this "
@@ -422,6 +550,8 @@ def main():
         print(f"{checks.passed} passed, {checks.failed} failed")
         sys.exit(1)
     config = tomllib.loads(Path(args.config).read_text())
+    sys.path.insert(0, str(Path(args.config).resolve().parent))
+    from floorplan import Floorplan
     flow = Path(args.flow_config).read_text()
 
     # routing layers from the flow configuration
@@ -446,8 +576,9 @@ def main():
                   f"{width_b:.3f} x {um(block_b, die_b.dy()):.3f} um, {width_a - width_b:.3f} um off the east edge "
                   f"for a strip of {strip:.3f} um")
 
-    pins_a, stripes_a = check_revision(checks, "a", block_a, config, width_a)
-    pins_b, stripes_b = check_revision(checks, "b", block_b, config, width_a)
+    plan = Floorplan(config)
+    pins_a, stripes_a = check_revision(checks, "a", block_a, config, plan, width_a)
+    pins_b, stripes_b = check_revision(checks, "b", block_b, config, plan, width_a)
 
     # both revisions come from one netlist, so their registers, clock gates and macros match
     registers_a, registers_b = registers(block_a), registers(block_b)
@@ -455,9 +586,18 @@ def main():
                   f"{len(registers_a)} registers, clock gates and macros in both" if registers_a == registers_b else
                   f"{len(registers_a ^ registers_b)} differ, for example {sorted(registers_a ^ registers_b)[0]}")
 
+    # every pin of revision B at revision A's coordinates and inside revision B's outline
     moved = sorted(name for name in set(pins_a) | set(pins_b) if pins_a.get(name) != pins_b.get(name))
-    checks.result("revb pins equal reva", not moved,
-                  f"{', '.join(moved[:5])} differ" if moved else f"all {len(pins_a)} pins at the same place and layer")
+    outside = sorted(name for name, (left, bottom, right, top, _, _) in pins_b.items()
+                     if left < die_b.xMin() or bottom < die_b.yMin() or right > die_b.xMax() or top > die_b.yMax())
+    sides = defaultdict(int)
+    for *_, side in pins_b.values():
+        sides[side] += 1
+    checks.result("revb pins equal reva", not moved and not outside,
+                  "; ".join(([f"{', '.join(moved[:5])} differ"] if moved else []) +
+                            ([f"{', '.join(outside[:5])} outside revision B"] if outside else [])) or
+                  f"all {len(pins_b)} pins ({', '.join(f'{count} {side}' for side, count in sorted(sides.items()))}) "
+                  "at revision A's place and layer, inside revision B's outline")
     clipped = [(left, min(right, die_b.xMax()), bottom, top) for left, right, bottom, top in stripes_a
                if left < die_b.xMax()]
     checks.result("revb M7 stripes equal reva", clipped == stripes_b,

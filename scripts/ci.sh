@@ -44,7 +44,7 @@ cases_current() {
 }
 
 signoff_function_a() {
-  signoff_step "$out/signoff_a.txt" signoff/pombal_btb_reva.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_a"
+  signoff_step "$out/signoff_a.txt" signoff/pombal_btb_reva.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_a"
 }
 
 signoff_function_b() {
@@ -69,6 +69,20 @@ early_b() {
     --early build/flow/revb/results/asap7/pombal_btb_revb/base/2_floorplan.odb
 }
 
+placed_a=build/flow/reva/results/asap7/pombal_btb_reva/base/3_place.odb
+
+scan_shift_a() {
+  scripts/scan_shift.sh $placed_a build/ci/scan_shift_a
+}
+
+reset_sim_a() {
+  scripts/reset_sim.sh $placed_a build/ci/reset_sim_a
+}
+
+reset_sim_rtl() {
+  scripts/reset_sim.sh --rtl rtl build/ci/reset_sim_rtl
+}
+
 # revision B is checked at its floorplan, the stage that CI builds
 floorplan_targets() {
   make check-floorplan REVB_STAGE=2_floorplan
@@ -82,11 +96,16 @@ step signoff_function_a signoff_function_a &
 function_a=$!
 step flow_a flow_a
 wait $function_a
+step scan_shift_a scan_shift_a &
+scan_shift=$!
 step flow_b flow_b
 step signoff_function_b signoff_function_b
 step early_a early_a
 step early_b early_b
 step floorplan_targets floorplan_targets
+step reset_sim_a reset_sim_a
+step reset_sim_rtl reset_sim_rtl
+wait $scan_shift
 
 passed=$(grep -l pass "$out"/*.status | wc -l)
 failed=$(grep -l fail "$out"/*.status | wc -l)

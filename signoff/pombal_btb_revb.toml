@@ -63,6 +63,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in the scan flip-flops after the floorplan and stitches the chains after global placement, so the synthesized netlist has neither, and scan_out is tied low in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1", "scan_lockup_2"]
+reason = "lock-up latches of the scan chains, open on the low phase of clk, ahead of each chain's falling-edge flip-flops; with scan_en low no data passes through them"
+
 # ports that the logic does not read
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS from the checkout, writes their views, and runs the sign-off
+# command and the project's own checks on them. Each step logs to build/signoff_all/STEP.log.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-7}
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    echo pass > "$out/$name.status"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -20 "$out/$name.log" | sed 's/^/    /'
+    echo fail > "$out/$name.status"
+  fi
+}
+
+results() {
+  echo "build/flow/rev$1/results/asap7/pombal_btb_rev$1/base"
+}
+
+# a whole run, whose verdict may be OPEN only for rows of signoff/pending
+signoff_level() {
+  signoff run signoff/pombal_btb_rev$1.toml -j 4 --out build/signoff/full_rev$1
+}
+
+# revision B takes revision A's netlist, so A is synthesized first
+flow() {
+  make finish REV=$1 NUM_CORES=$cores && make views REV=$1 NUM_CORES=$cores
+}
+
+step synth make synth REV=a NUM_CORES=$cores
+step flow_a flow a &
+sleep 10
+step flow_b flow b
+wait
+
+step signoff_a signoff_level a &
+step signoff_b signoff_level b
+wait
+
+for rev in a b; do
+  step scan_shift_$rev make scan-shift REV=$rev
+  step reset_sim_$rev scripts/reset_sim.sh $(results $rev)/6_final.v build/gatesim/reset_sim_rev$rev
+  step clock_report_$rev make clock-report REV=$rev
+done
+step reset_sim_rtl scripts/reset_sim.sh --rtl
+step layout_checks make check-layout
+
+passed=$(grep -l pass "$out"/*.status | wc -l)
+failed=$(grep -l fail "$out"/*.status | wc -l)
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
