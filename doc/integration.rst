@@ -216,14 +216,19 @@ and ``pombal_btb_revb``, from a clean checkout.
    * - View
      - Content
    * - GDS
-     - The routed layout with the SRAM macros merged
+     - The routed layout. The kit's ``fakeram_256x64`` has no layout, so each
+       SRAM stands as an empty cell of that name, to be replaced by the
+       memory's own layout at the chip level
    * - LEF abstract
      - Outline, pins on M4 and M5, obstructions on M1 to M9 with the reserved
        M7 tracks left free, VDD and VSS pins on the M9 straps
    * - Timing model
      - Liberty model of the routed block at SS and FF, including the clock
-       insertion delay to the port registers. Its figures rest in part on
-       the typical-only SRAM view and are estimates.
+       insertion delay to the port registers, each corner written in a
+       session of its own (``make views``). Its figures rest in part on the
+       typical-only SRAM view and are estimates. The models are written with
+       the flow's SDC, whose ``BUFx2`` driving cell on the inputs enters the
+       arcs of the input ports
    * - Netlist
      - Flat Verilog netlist with scan
    * - Parasitics

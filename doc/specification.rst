@@ -303,7 +303,9 @@ whose target quarter's bit is clear makes that quarter pending, provided
 drops as a duplicate. Hits of target-quarter reads add pending quarters in the
 same way. Pending quarters are read lowest quarter first, one read at a time,
 and only into a free staging bank, one with no valid entry and no read in
-flight into it. A pending quarter whose bit has been set meanwhile is not
+flight into it. A read counts as in flight up to and including the cycle of
+its staging write, so the next pending quarter is granted no earlier than the
+cycle after it. A pending quarter whose bit has been set meanwhile is not
 read.
 
 

@@ -2558,6 +2558,98 @@ module pombal_btb_tb;
     check_counters("held target reads");
   endtask
 
+  // a demand read granted one to three cycles after another, which went to staging bank 1 because
+  // bank 0 holds an entry for busy bank 6, finds no free bank and takes the older bank 0; the held
+  // entry is discarded and its quarter read again later, and the read in flight into bank 1 stays
+  task automatic busy_demand_behind_demand();
+    logic [35:0] held_region;
+    logic [35:0] first_region;
+    logic [35:0] second_region;
+    logic [47:0] pc;
+    logic [79:0] held;
+    int          first;
+    for (int distance = 1; distance <= 3; distance++) begin
+      held_region = scenario_region(90 + 3 * distance);
+      first_region = scenario_region(91 + 3 * distance);
+      second_region = scenario_region(92 + 3 * distance);
+      ways_taken = 12'h000;
+      pc = pc_with_bank(held_region, 0, 6);
+      writeback_list.push_back(branch(pc, outside_target(pc), 2'd1, 2'd1));
+      held = installed(writeback_list[0]);
+      for (int bank = 0; bank < 2; bank++) begin
+        pc = pc_with_bank(first_region, 0, bank);
+        writeback_list.push_back(branch(pc, outside_target(pc), 2'd2, 2'(bank)));
+        pc = pc_with_bank(second_region, 0, bank + 2);
+        writeback_list.push_back(branch(pc, outside_target(pc), 2'd3, 2'(bank)));
+      end
+      send_writeback_list();
+      wait_cycles(20);
+
+      expected_beats.delete();
+      expect_request(region_address(held_region, 0));
+      drop_expected(held);
+      expected_discards++;
+      first = beat_entry.size();
+      @(negedge clk);
+      l1_busy = 8'h40;
+      send_request(region_address(held_region, 0));
+      wait_cycles(12);
+
+      expect_request(region_address(first_region, 0));
+      expect_request(region_address(second_region, 0));
+      region_mask[region_find(held_region)][0] = 1'b0;
+      for (int step = 0; step <= distance; step++) begin
+        req_valid = step == 0 || step == distance;
+        req_addr = region_address(step == 0 ? first_region : second_region, 0);
+        @(posedge clk);
+        if (req_valid && req_ready !== 1'b1) fail("demand behind demand: request not taken on a quiet block");
+        @(negedge clk);
+      end
+      req_valid = 1'b0;
+      wait_cycles(30);
+      @(negedge clk);
+      l1_busy = 8'h00;
+      wait_cycles(20);
+      check_beats($sformatf("demand read %0d cycles behind another takes the older bank", distance), first);
+      check_request($sformatf("demand read %0d cycles behind another, discarded quarter read again", distance), region_address(held_region, 0), 20);
+    end
+    check_counters("demand read behind a demand read");
+  endtask
+
+  // the two hits of the demand quarter drain in cycle 6 and point into quarters 1 and 2; quarter 1
+  // is read in cycle 5, and quarter 2 only after that read's staging write in cycle 9, which ends
+  // its flight, although staging bank 0 is free from cycle 7
+  task automatic busy_one_target_read_at_a_time();
+    logic [35:0] region;
+    logic [47:0] pc;
+    int          first;
+    int          accepted;
+    int          quarter_first [4];
+    region = scenario_region(104);
+    ways_taken = 12'h000;
+    for (int quarter = 1; quarter < 3; quarter++) begin
+      pc = pc_with_bank(region, 0, quarter);
+      writeback_list.push_back(branch(pc, quarter_target(pc, quarter), 2'd2, 2'(quarter)));
+      pc = pc_with_bank(region, quarter, quarter + 3);
+      writeback_list.push_back(branch(pc, outside_target(pc), 2'd1, 2'(quarter)));
+    end
+    send_writeback_list();
+    wait_cycles(20);
+    expected_beats.delete();
+    expect_request(region_address(region, 0));
+    if (expected_beats.size() != 4) fail("bench: the region does not model as 4 installs from three set reads");
+    first = beat_entry.size();
+    send_request(region_address(region, 0));
+    accepted = request_accepted_at;
+    wait_cycles(40);
+    check_beats("one target-quarter read at a time", first);
+    quarter_first = '{-1, -1, -1, -1};
+    for (int index = beat_entry.size() - 1; index >= first; index--) quarter_first[beat_entry[index][43:42]] = beat_cycle[index] - accepted;
+    if (quarter_first[1] != 11) fail($sformatf("one target-quarter read at a time: quarter 1 first installed %0d cycles after the request, 11 expected", quarter_first[1]));
+    if (quarter_first[2] < 16) fail($sformatf("one target-quarter read at a time: quarter 2 first installed %0d cycles after the request, granted while the quarter 1 read was in flight", quarter_first[2]));
+    check_counters("one target-quarter read at a time");
+  endtask
+
   task automatic run_busy();
     power_on_reset();
     busy_one_bank_held();
@@ -2572,6 +2664,8 @@ module pombal_btb_tb;
     busy_every_bank_and_slot();
     core_reset(4);
     busy_held_target_reads();
+    busy_demand_behind_demand();
+    busy_one_target_read_at_a_time();
   endtask
 
   // parity
@@ -2895,6 +2989,19 @@ module pombal_btb_tb;
     write_control(3'b111);
   endtask
 
+  // every quarter bit of every request filter entry is set by the read of its quarter, so that a
+  // second request for each quarter of 16 new regions is dropped
+  task automatic review_request_filter_quarters();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 16; index++) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          check_request($sformatf("quarter bits, %s of region %0d quarter %0d", pass == 0 ? "read" : "repeat", index, quarter), region_address(scenario_region(70 + index), quarter), 8);
+        end
+      end
+    end
+    check_counters("every quarter bit of every request filter entry");
+  endtask
+
   task automatic run_review();
     power_on_reset();
     review_quarter_mask();
@@ -2903,6 +3010,7 @@ module pombal_btb_tb;
     check_same_edge_order(scenario_region(45));
     review_request_filter_depth();
     review_repeated_request();
+    review_request_filter_quarters();
     check_counters("review");
     core_reset(4);
     review_victim_race();
@@ -3046,6 +3154,23 @@ module pombal_btb_tb;
     write_control(3'b111);
   endtask
 
+  // one branch whose pc[47:2] is all ones walks through every installed-tag filter entry: each victim
+  // of it removes it from the entry that it went into, and the next request installs it again into
+  // the following entry
+  task automatic filter_victim_walk();
+    logic [47:0] pc;
+    pc = 48'hFFFF_FFFF_FFFC;
+    send_writeback(branch(pc, outside_target(pc), 2'd1, 2'd0), 1'b0);
+    wait_cycles(8);
+    check_request("victim walk, first install", region_address(pc[47:12], 3), 14);
+    for (int step = 0; step < FILTER_DEPTH; step++) begin
+      send_writeback(branch(pc, outside_target(pc), 2'(1 + step % 3), 2'(step % 4)), 1'b1);
+      wait_cycles(6);
+      check_request($sformatf("victim walk, step %0d", step), region_address(pc[47:12], 3), 14);
+    end
+    check_counters("victim of every installed-tag filter entry");
+  endtask
+
   task automatic run_filters();
     power_on_reset();
     filter_fill_and_evict();
@@ -3053,6 +3178,7 @@ module pombal_btb_tb;
     filter_offset_sweep();
     core_reset(4);
     filter_duplicate_read();
+    filter_victim_walk();
   endtask
 
   task automatic finish_run();
