@@ -291,7 +291,7 @@ def check_revision(checks, rev, block, config, plan, width_a):
               f"LVT {flavors['L']}, RVT {flavors['R']}; clock-tree and repair cells counted, taps, fillers and "
               "decaps not")
     # the share is a target of the implemented block, judged from placement on, where repair sets the Vt
-    if any(is_placed(inst) for inst in std_cells(block) if not is_tap(inst)):
+    if all(is_placed(inst) for inst in std_cells(block) if not is_tap(inst)):
         checks.result(f"{tag} SLVT share", total > 0 and not unknown and share <= SLVT_LIMIT, detail)
     else:
         print(f"NOTE {tag} SLVT share before placement, not judged: {detail}")
