@@ -28,7 +28,9 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 # The platform overwrites DONT_USE_CELLS, hence override. DFFHQx4 and DFFLQx4 have no scan twin,
 # so flops map to DFFHQN and DFFLQN, which the scan swap turns into SDFH and SDFL.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# The scan flops stay usable, so that repair can size them: a loaded SDFHx1 output was the
+# first stage of the worst paths and slews in run F3.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # floorplan
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
@@ -52,6 +54,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# repair works to 80% of the slew and capacitance limits, since extracted wires are heavier than
+# the estimate (run F3: 106 pins over 320 ps at SS)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_REPORT_METRICS = 1
