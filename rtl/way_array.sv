@@ -17,7 +17,9 @@ module way_array (
   for (genvar channel = 0; channel < 3; channel++) begin : channels
 
     // launched on the falling edge, so the macro hold check gets half a period
-    always_ff @(negedge clock) begin
+    // Kept apart, since synthesis would otherwise merge the three channels' equal registers into
+    // one set that drives all twelve SRAMs.
+    (* keep *) always_ff @(negedge clock) begin
       if (!reset_n) begin
         channel_chip_enable[channel] <= '0;
         channel_write_enable[channel] <= 1'b0;
@@ -27,7 +29,7 @@ module way_array (
       end
     end
 
-    always_ff @(negedge clock) begin
+    (* keep *) always_ff @(negedge clock) begin
       channel_set[channel] <= set;
       channel_write_data[channel] <= write_data;
     end
