@@ -15,6 +15,16 @@ gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -width 1600 $::env(IMAGE_DIR)/congestion.png
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 $::env(IMAGE_DIR)/route.png
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+
 gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Layers/M8" visible true
 gui::set_display_controls "Layers/M9" visible true

@@ -133,8 +133,7 @@ def write_simulation_netlist(netlist, ports, out_dir, model_dir):
     (out_dir / "netlist.v").write_text(renamed)
 
     lines = ["`timescale 1ns/1ps", ""]
-    for master in sorted(masters):
-        name = model_name(master)
+    for name in sorted({model_name(master) for master in masters}):
         if not name.endswith("_delayed"):
             continue
         kit = name.removesuffix("_delayed")
