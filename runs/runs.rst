@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is the
-functional mode at the slow corner (SS, 5% derate) with placement parasitics
-and ideal clocks; no run has reached the clock tree yet, so hold, overflow and
-DRC are not measured. Area is the synthesized standard-cell area; the die is
-given in the record.
+Each run that decided something has a record in this folder. Timing before
+F1 is the functional mode at the slow corner (SS, 5% derate) with placement
+parasitics and ideal clocks. From F3 on, the figures of a run that reached GDS
+are sign-off's, worst over both modes, at SS for setup and at any corner for
+hold. Area is the synthesized standard-cell area; the die is given in the
+record.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,46 @@ given in the record.
      - not run
      - 7,418.1
      - p5_registered_clears.rst
+   * - F1
+     - A and B
+     - global route (detailed route stopped, DRT-0255)
+     - +5.1 and +5.0 at global route
+     - 0
+     - met with margin (B -29 ps on one path)
+     - 0
+     - not reached
+     - 7,418.1
+     - f1_first_pass.rst
+   * - F2
+     - A
+     - detailed route, stopped by hand
+     - -191.4 after placement (scan input to a falling-edge flop)
+     - -0.28
+     - not measured
+     - not measured
+     - not reached
+     - 7,418.1
+     - f3_first_full_pass.rst (introduction)
+   * - F3
+     - revision A
+     - GDS, whole sign-off
+     - -84.2
+     - -3.02
+     - -1.1 ps, 3 endpoints
+     - 0
+     - 0 (LVS: VDD open)
+     - 8,970.5 placed
+     - f3_first_full_pass.rst
+   * - F3
+     - revision B
+     - GDS, whole sign-off
+     - -76.9
+     - -2.22
+     - -16.7 ps, 13 endpoints
+     - 0
+     - 0 (LVS: VDD open)
+     - 8,819.4 placed
+     - f3_first_full_pass.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

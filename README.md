@@ -8,38 +8,44 @@ branches are written back into the table. It is implemented in ASAP7 at 933 MHz 
 0.63 V, 100 C, 5% OCV) in two outlines: revision A and the narrower revision B, which gives 5% of
 its width on the east edge to the direction predictor.
 
-![Revision A after placement (run P3)](runs/images/p3_reva_cells_small.png)
+![Revision A after routing (run F3)](runs/images/f3_reva_cells_small.png)
 
-Revision A after placement (run P3): the twelve SRAMs in three groups along the south edge, each
+Revision A after routing (run F3): the twelve SRAMs in three groups along the south edge, each
 group around a channel of input and output registers; the north band and east column hold the
 logic.
 
 ## Targets and results
 
-The design is **not signed off**. The flow reaches placement; the clock tree, routing, GDS and
-the whole `signoff run` are not done yet. The figures come from run P3, whose RTL (commit b4f34fe) is again the
-latest commit's; the bench and sign-off figures come from the latest commit.
+The design is **not signed off**. Run F3 took both levels through routing to GDS and ran the
+whole `signoff run` of each: both end `SIGNOFF FAIL`, with 19 checks passed and 8 failed each,
+and every failing check stands in `signoff/pending` with its figures. The flow has since been
+changed for each finding; those changes and an RTL change (channel registers kept apart) have not
+been rebuilt yet. Figures are from run F3 (commit feba540, record `runs/f3_first_full_pass.rst`)
+unless another run is named.
 
-| target (the specification's) | limit | measured | run |
+| target (the specification's) | limit | revision A | revision B |
 |---|---|---|---|
-| core clock, functional mode, SS | 1,072 ps | after placement, ideal clocks: revision A WNS -29.6 ps, TNS -0.52 ns; revision B WNS +17.8 ps | P3 |
-| request to first install, uncontended | at most 8 cycles | 7 | bench run `workload` |
-| 48-entry region, first to last install | at most 24 cycles | 24 | bench run `workload` |
-| size | about 50,000 cells | 50,107 cells at synthesis, installed-tag filter depth 52 | P3 |
-| SLVT share | at most 25% of cells | 18.0% of placed logic cells in both revisions (25.3% at synthesis) | P3 |
-| utilization, revision A | 50% | 49.9% after placement | P3 |
-| outline | about 1.6:1, long edge north | 201.582 x 126.360 um (1.60:1) | P3 |
-| revision B | 5% narrower, about 55%, pins unmoved | 191.484 x 126.360 um, 54.0% after placement; all 519 pins at revision A's places (`make check-floorplan`) | P3 |
-| hold at FF, 8 ps uncertainty | no violation | not measured (no clock tree yet) | |
-| static IR drop per rail | 3% | not measured | |
-| DRC, LVS, antennas | clean | not run | |
-| mutants (sign-off) | 85% of 30, 70% of 20 | 28 of 30 (1 proved equivalent), 16 of 20 (3 proved equivalent) | `make function` on the latest commit |
+| core clock, setup, SS, extracted | 1,072 ps | -84.2 ps, 138 endpoints | -76.9 ps, 123 endpoints |
+| hold, every corner, 8 ps uncertainty | no violation | -1.1 ps, 3 endpoints | -16.7 ps at FF, 13 endpoints |
+| request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
+| 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
+| size | about 50,000 cells | 50,444 synthesized, 59,128 placed | 57,578 placed |
+| SLVT share | at most 25% of cells | 16.2% | 16.1% |
+| utilization | 50% (A), about 55% (B) | 50.1% after placement | 54.1% after placement |
+| outline | about 1.6:1, long edge north | 201.582 x 126.360 um | 191.484 x 126.360 um, pins at A's places |
+| static IR drop per rail | 3% | VDD not in one piece; VSS 16.6% | VSS 16.7% |
+| DRC, LVS | clean | DRC 0; LVS 1 open (VDD of two SRAMs) | the same |
+| antennas | clean | `check_antennas` 0; the sign-off command has no ASAP7 antenna rules | the same |
+| power, TT, bench run `workload` | | 71.3 mW, of which SRAMs 61.7 mW (estimate) | 70.9 mW |
+| coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | |
+| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (`signoff help`), and
-OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its Yosys and OpenROAD,
-Verilator 5, Python 3 and GNU make. `make run-images` also needs ImageMagick's `convert`.
+OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its Yosys, OpenROAD and
+KLayout, Verilator 5, Icarus Verilog, Python 3 and GNU make. `make run-images` also needs
+ImageMagick's `convert`.
 
 ## Use
 
@@ -47,14 +53,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, checks that the committed case files equal the generator's
-output, runs `signoff run --only lock,design,bench,mutants` on revision A and
-`--only lock,design,bench` on revision B, synthesizes and places revision A and floorplans
+It runs the reference model's tests and checks that the committed case files equal the
+generator's output. It runs `signoff run --only lock,design,bench,coverage,mutants` on revision A
+and `--only lock,design,bench` on revision B. It synthesizes and places revision A and floorplans
 revision B, runs `signoff run --early` on both databases, and holds both to the floorplan and scan
-targets with `scripts/check_floorplan.py`. It prints one line a step and ends with
-`ci: N passed, N failed`. `make help` lists the other targets: `bench`, `function`, `early`,
-`synth`, `floorplan`, `place`, `cell-count`, `place-images` and `check-floorplan`, each for
-`REV=a` or `REV=b`.
+targets with `scripts/check_floorplan.py`. On revision A's placed database it runs the scan shift
+simulation, and it runs the four-state reset simulation there and on the RTL. It prints one line
+a step and ends with `ci: N passed, N failed`.
+
+    make signoff
+
+rebuilds both levels from the checkout to GDS and their views, runs the whole `signoff run` of
+each level, and then the project's own checks on the final databases and netlists. It took
+about three hours on 14 threads in run F3 and runs outside CI. `make help` lists the targets for
+single stages and checks, each for `REV=a` or `REV=b`.
+
+## Own checks
+
+`signoff` does not trace scan chains or measure some of the specification's targets, so the
+project has short checks of its own. Each was seen to fail on a bad input
+(`runs/own_checks.rst`).
+
+| check | command |
+|---|---|
+| scan shift through all eight chains of a netlist, in Icarus | `make scan-shift REV=a` |
+| four-state reset: no control output unknown after reset, netlist and RTL | `make reset-sim REV=a` |
+| utilization by the plan's definition, SLVT share, macros, keep-outs, supplies, pin sides, M7 reservation on the routed wires, scan chains, revision B's pins at revision A's places and inside its outline | `make check-layout` |
+| insertion delay, skew at the port registers and the SRAMs, clock slew | `make clock-report REV=a` |
+
+The design is flat, one netlist in each outline, so flat timing across a hierarchy does not
+apply.
 
 ## Contents
 
@@ -63,24 +91,32 @@ targets with `scripts/check_floorplan.py`. It prints one line a step and ends wi
 | rtl/ | the RTL, one module per file; top `pombal_btb` |
 | macros/ | the project's simulation model of `fakeram_256x64` (plain overwrite) |
 | model/ | the reference model and the generator of `tests/cases/` |
-| tb/ | the self-checking testbench and its port checker |
+| tb/ | the self-checking testbench, its port checker, and the scan shift and reset benches |
 | constraints/ | `func.sdc`, `shift.sdc` and the flow's `flow.sdc` |
 | flow/ | ORFS configuration and hook scripts, floorplan generation |
 | signoff/ | the locked limits, each level's configuration and the pending list |
-| scripts/ | the CI steps and the floorplan and scan check |
+| scripts/ | CI, `make signoff`, the own checks |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the runs table, run records and their pictures |
 
 ## Open
 
-- Clock tree synthesis, routing, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-  SDC) of both revisions, and the whole sign-off run of both levels. Until then `signoff/pending`
-  is empty only because no check beyond `lock`, `design`, `bench`, `mutants` and `--early` has run.
-- The worst placed path (P3, -29.6 ps) runs from the staging valid bits through the
-  target-quarter grant into the installed-tag filter's victim clear. A change tried for it (P4)
-  was not kept. Timing repair after the clock tree has not run yet.
-- Coverage is not yet part of CI; the scan shift simulation, the four-state reset simulation and
-  the other scripts for targets that `signoff` does not measure are not written yet.
-- The design is flat, so flat timing across a hierarchy does not apply.
+- Rebuild both levels with the flow and RTL changes made for F3's findings, and run the whole
+  sign-off again (`make signoff`): the M7 strap pair every 12.288 um (the floating SRAM VDD of
+  `grid`, `macros`, `lvs` and `ir`), sizeable scan flops and 20% slew and capacitance margins
+  (`slack` and `electrical`), and the channel registers kept apart (`rtl`). The VSS drop of
+  16.6% and the clock slew behind the SRAM read clock gates are not yet diagnosed further.
+- Hold repair adds about 5,000 buffers after the tree, mostly on scan paths whose neighbours hang
+  on different leaves or clock gates. The SRAM clock pins hang on leaves up to 35 um away.
+- The RTL freeze is not declared, since the channel-register change has not yet been through the
+  flow and sign-off. The hand-off views (`make views`) and `make signoff` as a whole have not yet
+  run from one checkout.
+- Mutant survivors: one of the 30 (region steering's context flag after reset, which can never
+  act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
+  `read_done` after a write, a staging clock-gate reset term). The bench does not wrap a counter
+  (about 4.3e9 events), and its victim walk stores only ones in the filter address.
+- The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
+- ASAP7 in this flow has no metal density fill; "fill" is the filler cells.
+- The timing models are written with the flow's SDC, whose driving cell enters the input arcs.
 - The locked limits give `cells = 100000` as the planned size, while the specification plans
   about 50,000 cells; the size check is therefore looser than the specification.
