@@ -151,6 +151,18 @@ Own checks
      - insertion 375.7 to 545.5 ps; port-register skew 86.3 ps (offset
        54.9 ps); SRAM skew 54.5 ps; worst sink slew 170.6 ps
 
+Views
+-----
+
+Both levels' views were written from F3's final databases, the timing model
+at each corner in a session of its own (``make views``): ``6_final.gds``,
+``6_final.v``, ``6_final.spef``, ``6_final.def``, ``pombal_btb.lef``,
+``pombal_btb_slow.lib`` and ``pombal_btb_fast.lib`` in each level's results
+folder. The two models differ as their corners do: ``inst0_valid`` leaves the
+clock pin 663 ps after the clock at SS and 363 ps at FF in revision B's. The
+views were not checked beyond that, and the GDS of both levels carries the
+VDD fault of the two SRAMs.
+
 Diagnosis
 ---------
 
