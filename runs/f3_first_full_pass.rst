@@ -22,7 +22,9 @@ database, netlist, DEF and SPEF, so the GDS was streamed with ``make do-gds``
 from that DEF. Neither level is signed off: ``SIGNOFF FAIL`` for both, with
 the failing checks listed in ``signoff/pending``. The tool's own lines are in
 ``f3_signoff_reva.txt`` and ``f3_signoff_revb.txt``, and the figures in
-``signoff.csv``.
+``signoff.csv``. The worktree of the run had no locked limits beside it, so
+``lock`` was not applicable there and its line is left out of the excerpts;
+CI runs it on every landing.
 
 .. image:: images/f3_reva_route.png
    :alt: Revision A after routing, run F3, M8 and M9 hidden
