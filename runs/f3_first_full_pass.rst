@@ -198,7 +198,11 @@ Hold
 
 Clock slew
   52 clock pins of revision B, behind the SRAM read clock gates, see up to
-  168 ps of slew at TT, against 60 ps.
+  168 ps of slew at TT, against 60 ps. The leaf buffer of the worst, the read
+  clock of ``channels[1].ways[2]``, stands at x = 105.9 um, about 37 um east
+  of its 13 flip-flops in channel 1 (x 65.9 to 68.8 um): the channel was full,
+  and legalization moved the buffer out of it. The channels need room for the
+  read clocks' leaf buffers; this is not yet mended.
 
 RTL check
   Synthesis had merged the three channels' falling-edge registers into one

@@ -105,7 +105,9 @@ apply.
   sign-off again (`make signoff`): the M7 strap pair every 12.288 um (the floating SRAM VDD of
   `grid`, `macros`, `lvs` and `ir`), sizeable scan flops and 20% slew and capacitance margins
   (`slack` and `electrical`), and the channel registers kept apart (`rtl`). The VSS drop of
-  16.6% and the clock slew behind the SRAM read clock gates are not yet diagnosed further.
+  16.6% is not yet diagnosed further. The clock slew behind the SRAM read clock gates comes from
+  leaf buffers that legalization moved out of the full channels, up to 37 um from their flops;
+  the channels need room for them.
 - Hold repair adds about 5,000 buffers after the tree, mostly on scan paths whose neighbours hang
   on different leaves or clock gates. The SRAM clock pins hang on leaves up to 35 um away.
 - The RTL freeze is not declared, since the channel-register change has not yet been through the
