@@ -181,7 +181,12 @@ Static drop
   VSS drops 16.7% at revision B's SRAM ``channels[0].ways[0]``, against 3%.
   The SRAMs are counted at 2.5 mW each and reach the M8 and M9 straps only
   through the few M7 straps over them. The denser M7 straps are expected to
-  lower it; how far has not been measured.
+  lower it; how far has not been measured. A probe on revision B's final
+  layout (``--only power,ir``, with a copy of the configuration in which each
+  of the 16 bump sites stood as five points along 14 um of its M9 strap)
+  read 13.1% (92 mV) at the same SRAM, so the one-point model of a bump
+  accounts for only 3.6 points of the drop. The configuration keeps one point
+  a bump.
 
 Setup
   The worst paths start at scan flip-flops of the tag compare and the
