@@ -68,13 +68,16 @@ The grid is fed at assumed bump sites on M9. This is an assumption of a
 regular bump pattern, and it is the basis of the static drop figure until the
 chip's bump map is known.
 
-The M9 straps of each rail stand 24.576 um apart, VDD from x = 6.28 um and VSS
-from x = 3.08 um, measured from the south-west corner of the die. The assumed
-bumps of a rail lie on every second strap of that rail, 49.152 um apart, in two
-rows: VDD at y = 30 um and 80 um, VSS at y = 55 um and 105 um. Every site lies
-west of the revision B edge, so both revisions are fed at the same sixteen
-points, which the sign-off configuration of each level lists as its power
-sources.
+The M9 straps are 2 um wide and alternate between the rails, each rail's
+straps 6.144 um apart, VSS from x = 3.08 um and VDD from x = 6.152 um,
+measured from the south-west corner of the die to the strap centres. The
+assumed bumps stand in two rows, at y = 30 um and 80 um, with the rails
+alternating every 24.576 um along a row and swapped between the rows, so that
+each rail has a bump every 49.152 um in each row. The SRAM rows along the
+south edge draw the most current, and both rails have bumps over them. Every
+site lies west of the revision B edge, so both revisions are fed at the same
+sixteen points, which the sign-off configuration of each level lists as its
+power sources.
 
 .. list-table::
    :header-rows: 1
@@ -84,53 +87,53 @@ sources.
      - x (um)
      - y (um)
    * - VDD
-     - 6.28
+     - 6.152
      - 30
    * - VDD
-     - 55.432
+     - 55.304
      - 30
    * - VDD
-     - 104.584
+     - 104.456
      - 30
    * - VDD
-     - 153.736
+     - 153.608
      - 30
    * - VDD
-     - 6.28
+     - 30.728
      - 80
    * - VDD
-     - 55.432
+     - 79.88
      - 80
    * - VDD
-     - 104.584
+     - 129.032
      - 80
    * - VDD
-     - 153.736
+     - 178.184
      - 80
    * - VSS
      - 27.656
-     - 55
+     - 30
    * - VSS
      - 76.808
-     - 55
+     - 30
    * - VSS
      - 125.96
-     - 55
+     - 30
    * - VSS
      - 175.112
-     - 55
+     - 30
    * - VSS
-     - 27.656
-     - 105
+     - 3.08
+     - 80
    * - VSS
-     - 76.808
-     - 105
+     - 52.232
+     - 80
    * - VSS
-     - 125.96
-     - 105
+     - 101.384
+     - 80
    * - VSS
-     - 175.112
-     - 105
+     - 150.536
+     - 80
 
 The chip's bump map must confirm these sites.
 

@@ -667,8 +667,11 @@ Power grid
 ----------
 
 The grid has M1 and M2 followpins, M5 and M6 straps, a macro grid on M5 and M6
-over each SRAM's M4 supply pins, and M8 and M9 straps that carry power across
-the block. Vias from M6 to M8 pass M7 only outside the reserved tracks. The
+over each SRAM's M4 supply pins, M7 strap pairs every 12.288 um between the
+reserved tracks, and M8 and M9 straps that carry power across the block. M8
+and M9 carry no signals, so their straps are 2 um wide, the most that the
+rules allow, about 3 um apart centre to centre, and cover about two thirds of
+each layer. Vias from M6 to M8 pass M7 only outside the reserved tracks. The
 static drop is checked at 3% per rail, with each SRAM counted at 2.5 mW, from
 the assumed bump sites on M9 that the Pombal-BTB integration notes state. The
 measured drop is given in the run records.

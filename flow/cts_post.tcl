@@ -27,6 +27,53 @@ proc clock_root {net} {
   return ""
 }
 
+# leaf buffers at the centre of their registers
+# The tree builder places a leaf buffer on its branch of the tree, which can be tens of microns from its
+# registers when the gate or the branch point lies across an SRAM. Those long leaf nets broke the clock
+# slew limit at TT in run F3, so each leaf buffer is moved to its registers and legalized.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set leaf 1
+  set sum_x 0
+  set sum_y 0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {![string match *DF* [$master getName]] && ![string match *DLL* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    set box [[$load getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {!$leaf || $sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / $sinks - [$master getWidth] / 2}]
+  set y [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > [ord::microns_to_dbu 2.0]} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+utl::info FLW 54 "$moved leaf buffers moved to their registers"
+detailed_placement
+
 # leaf buffers of the register tree that clock flops, by clock port
 set leaves {}
 foreach inst [$block getInsts] {
@@ -51,7 +98,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each SRAM clock pin on the nearest leaf of its own clock
+# each SRAM clock pin on a buffer of its own beside the pin, fed from the nearest leaf's input
+# A read-clock channel has no register leaf near some SRAMs once the leaves sit at their registers,
+# and a pin hung on a leaf 37 um away broke the clock slew limit.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   set box [$pin getBBox]
@@ -71,10 +122,20 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect [$best getNet]
-  utl::info FLW 52 "[[$pin getInst] getName] clock on [[$best getNet] getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+  set parent [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 52 "[[$pin getInst] getName] clock on clkbuf_sram_$index, fed from [$parent getName],\
+    whose leaf [[$best getInst] getName] is [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  incr index
 }
+detailed_placement
 
 # port budgets from the built tree
 # SDC_FILE is unset in this stage, so the project's SDC is named from the project folder.

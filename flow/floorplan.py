@@ -201,8 +201,8 @@ def write(plan, revision, out):
         f"  channel_density {int(round(100 * c['channel_density']))} \\",
         f"  m7_reservation {tcl_list(plan.m7_reservation(revision))} \\",
         f"  m7_straps {tcl_list([m7['offset'], m7['pitch'], m7['width'], m7['spacing']])} \\",
-        f"  m8_straps {tcl_list([c['m8_strap_width_um'], c['m8_strap_pitch_um']])} \\",
-        f"  m9_straps {tcl_list([c['m9_strap_width_um'], c['m9_strap_pitch_um']])} \\",
+        f"  m8_straps {tcl_list([c['m8_strap_width_um'], c['m8_strap_pitch_um'], c['m8_strap_spacing_um']])} \\",
+        f"  m9_straps {tcl_list([c['m9_strap_width_um'], c['m9_strap_pitch_um'], c['m9_strap_spacing_um']])} \\",
         f"  pin_groups {tcl_list([(e, l, tcl_list(p), s, t) for e, l, p, s, t in plan.pin_groups()])} \\",
         "]",
     ]

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 results = "build/flow/revb/results/asap7/pombal_btb_revb/base"
+final = "build/flow/revb/results/asap7/pombal_btb_revb/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,13 +82,14 @@ reason = "every register is a whole word, so the byte offset inside it is ignore
 
 # static drop
 [power]
-# assumed bump sites, one a rail every 49.152 um along the M9 straps (every second strap of the rail) in
-# two staggered rows; the same sites serve both outlines, since all lie west of the revision B edge
+# assumed bump sites in two rows, the rails alternating every 24.576 um along a row and swapped
+# between the rows, each on a 2 um M9 strap of its rail; the same sites serve both outlines, since
+# all lie west of the revision B edge
 sources.VDD = [
-  ["M9", 6.28, 30.0], ["M9", 55.432, 30.0], ["M9", 104.584, 30.0], ["M9", 153.736, 30.0],
-  ["M9", 6.28, 80.0], ["M9", 55.432, 80.0], ["M9", 104.584, 80.0], ["M9", 153.736, 80.0],
+  ["M9", 6.152, 30.0], ["M9", 55.304, 30.0], ["M9", 104.456, 30.0], ["M9", 153.608, 30.0],
+  ["M9", 30.728, 80.0], ["M9", 79.88, 80.0], ["M9", 129.032, 80.0], ["M9", 178.184, 80.0],
 ]
 sources.VSS = [
-  ["M9", 27.656, 55.0], ["M9", 76.808, 55.0], ["M9", 125.96, 55.0], ["M9", 175.112, 55.0],
-  ["M9", 27.656, 105.0], ["M9", 76.808, 105.0], ["M9", 125.96, 105.0], ["M9", 175.112, 105.0],
+  ["M9", 27.656, 30.0], ["M9", 76.808, 30.0], ["M9", 125.96, 30.0], ["M9", 175.112, 30.0],
+  ["M9", 3.08, 80.0], ["M9", 52.232, 80.0], ["M9", 101.384, 80.0], ["M9", 150.536, 80.0],
 ]
