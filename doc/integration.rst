@@ -229,9 +229,9 @@ and ``pombal_btb_revb``, from a clean checkout.
      - Liberty model of the routed block at SS and FF, including the clock
        insertion delay to the port registers, each corner written in a
        session of its own (``make views``). Its figures rest in part on the
-       typical-only SRAM view and are estimates. The models are written with
-       the flow's SDC, whose ``BUFx2`` driving cell on the inputs enters the
-       arcs of the input ports
+       typical-only SRAM view and are estimates. The models are written
+       from the final SDC without its driving cells, so the arcs start at
+       the pins and the chip's own drivers add to them
    * - Netlist
      - Flat Verilog netlist with scan
    * - Parasitics

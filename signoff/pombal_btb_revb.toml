@@ -3,12 +3,11 @@ design = "design.json"
 
 [vars]
 results = "build/flow/revb/results/asap7/pombal_btb_revb/base"
-final = "build/flow/revb/results/asap7/pombal_btb_revb/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$final/6_final.odb"
-gds = "$final/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,7 +66,7 @@ reason = "the flow swaps in the scan flip-flops after the floorplan and stitches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_1", "scan_lockup_2"]
-reason = "lock-up latches of the scan chains, open on the low phase of clk, ahead of each chain's falling-edge flip-flops; with scan_en low no data passes through them"
+reason = "lock-up latches of the scan chains, open on the low phase of clk, ahead of each chain's falling-edge flip-flops; with scan_en low no data passes through them; which chains need one follows from the placement, so the list names every chain that has had one"
 
 # ports that the logic does not read
 [[allow]]
