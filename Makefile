@@ -39,7 +39,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan clean-flow
 
 help:
@@ -51,6 +51,7 @@ help:
 	@echo "make ci                                the checks of every landing (scripts/ci.sh)"
 	@echo "make synth|floorplan|place [REV=a|b]   flow through placement, with its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
+	@echo "make eco [REV=a|b]                     Vt swaps on the routed database, final report and GDS"
 	@echo "make views [REV=a|b]                   abstract LEF and Liberty at each corner"
 	@echo "make scan-shift|reset-sim [REV=a|b]    scan shift and four-state reset simulations of 6_final.v"
 	@echo "make signoff                           both levels from the checkout, signoff run, own checks"
@@ -119,15 +120,35 @@ route: grt
 finish: route $(FLOW_BUILD)/floorplan/finish.stamp
 	$(ORFS) finish
 
+# Vt swaps on the routed database for the last hold and setup misses, timed with the final report's
+# extracted parasitics; the swapped flavours share each cell's layout, so no wire changes, and the
+# final report and GDS are written again in a variant of their own
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/eco
+ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_swap_in.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_swap_in.spef
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_swap_in.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_swap
+	$(ORFS_ECO) do-6_report do-gds
+
 # hand-off views: abstract LEF and one Liberty model a corner, each corner in a session of its
 # own, since with both loaded the fast model takes the slow clock-to-output
 views:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 
 # gate-level simulations of a netlist or database: a pattern through every scan chain, and the
 # control outputs known after a four-state reset; the RTL's reset run goes through Yosys
-GATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+GATE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 scan-shift:
 	scripts/scan_shift.sh $(GATE_NETLIST) build/gatesim/scan_shift_rev$(REV)
@@ -166,13 +187,13 @@ check-floorplan:
 
 # the same checks on both final databases, with the M7 reservation on the routed wires
 check-layout:
-	$(MAKE) --no-print-directory check-floorplan REVA_STAGE=6_final REVB_STAGE=6_final
+	$(MAKE) --no-print-directory check-floorplan REVA_STAGE=6_final REVB_STAGE=6_final STAGE_VARIANT=eco
 
 # insertion delay, skew at the port registers and the SRAMs, and clock slew, at SS
 CLOCK_STAGE ?= 6_final
 clock-report:
-	ODB_FILE=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb \
-		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+	ODB_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS),$(FLOW_RESULTS))/$(CLOCK_STAGE).odb \
+		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS)/6_final.spef) \
 		openroad -no_splash -exit scripts/clock_report.tcl
 
 clean-flow:

@@ -764,9 +764,11 @@ pins are spread over 130 um. Its inputs are therefore launched on the falling
 edge from a register in each channel, which gives the hold check half a
 period of margin instead of a buffer chain on each of the 888 SRAM data,
 address and control inputs. The SRAM clock pins are taken off the flow's macro
-tree before clock tree synthesis and hung on the register tree after it, with
-their read registers on the same leaves. The placed and routed slack of each
-path is given in the run records.
+tree before clock tree synthesis. After it, each leaf buffer of the tree is
+moved to the centre of its registers, and each SRAM clock pin gets a buffer of
+its own beside the pin, fed from the net that drives the nearest register
+leaf, so that the SRAM is clocked at the level of the registers around it. The
+placed and routed slack of each path is given in the run records.
 
 
 Size

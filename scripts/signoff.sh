@@ -24,7 +24,7 @@ step() {
 }
 
 results() {
-  echo "build/flow/rev$1/results/asap7/pombal_btb_rev$1/base"
+  echo "build/flow/rev$1/results/asap7/pombal_btb_rev$1/eco"
 }
 
 # a whole run, whose verdict may be OPEN only for rows of signoff/pending
@@ -34,7 +34,7 @@ signoff_level() {
 
 # revision B takes revision A's netlist, so A is synthesized first
 flow() {
-  make finish REV=$1 NUM_CORES=$cores && make views REV=$1 NUM_CORES=$cores
+  make eco REV=$1 NUM_CORES=$cores && make views REV=$1 NUM_CORES=$cores
 }
 
 step synth make synth REV=a NUM_CORES=$cores

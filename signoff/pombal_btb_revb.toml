@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 results = "build/flow/revb/results/asap7/pombal_btb_revb/base"
+final = "build/flow/revb/results/asap7/pombal_btb_revb/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -63,8 +63,9 @@ a step and ends with `ci: N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS and their views, runs the whole `signoff run` of
-each level, and then the project's own checks on the final databases and netlists. Its steps took
+rebuilds both levels from the checkout to GDS, with the Vt-swap ECO on the routed database
+(`make eco`) and the views, runs the whole `signoff run` of each level, and then the project's own
+checks on the final databases and netlists. Its steps took
 about three hours on 14 threads in run F3, which ran them one by one, and it runs outside CI. `make help` lists the targets for
 single stages and checks, each for `REV=a` or `REV=b`.
 
