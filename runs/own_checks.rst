@@ -89,6 +89,12 @@ run once on a bad input and failed, as recorded here.
      - an RTL copy whose ``apb_bridge`` reset branch leaves out
        ``apb_pslverr <= 1'b0`` (``gate_faults.py rtl-reset``)
      - ``ERROR 73.300 ns: apb_pslverr is x after reset release``, exit 1
+   * - ``flow/views.tcl`` (``make views``), its guard on the corners
+     - both corners in one session (``CORNERS="slow fast"``) on revision B's
+       final database of run F4
+     - ``[ERROR FLW-0061] views are written one corner at a time, not for
+       slow fast``, exit 1; its guard against an SDC without driving cells
+       (FLW-0060) has not been seen to fail
 
 The testbench itself is judged by the sign-off mutant check, which
 ``make function`` runs and CI repeats on every landing.

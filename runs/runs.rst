@@ -131,6 +131,26 @@ record.
      - 0 (LVS: VDD open)
      - 8,819.4 placed
      - f3_first_full_pass.rst
+   * - F4
+     - revision A
+     - GDS, Vt-swap ECO, whole sign-off
+     - -30.6
+     - -0.038
+     - -29.7 ps at FF, 1 endpoint
+     - 0
+     - 0, LVS clean
+     - 9,003.8 placed
+     - f4_second_full_pass.rst
+   * - F4
+     - revision B
+     - GDS, Vt-swap ECO, whole sign-off
+     - -46.6
+     - -0.164
+     - -1.3 ps at FF, 2 endpoints
+     - 0
+     - 0, LVS clean
+     - 8,951.0 placed
+     - f4_second_full_pass.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

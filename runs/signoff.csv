@@ -2,32 +2,32 @@ name,figure,value
 pombal_btb_reva,bench_cycles,4835
 pombal_btb_reva,bench_first_install_cycles,7
 pombal_btb_reva,bench_region_install_cycles,24
-pombal_btb_reva,cell_area_um2,8970.51
+pombal_btb_reva,cell_area_um2,9003.82
 pombal_btb_reva,core_area_um2,24768.2
 pombal_btb_reva,die_area_um2,25471.9
-pombal_btb_reva,excepted_endpoints,3216
+pombal_btb_reva,excepted_endpoints,3220
 pombal_btb_reva,exceptions,20
-pombal_btb_reva,hold_slack_ns,-0.001067
+pombal_btb_reva,hold_slack_ns,-0.029667
 pombal_btb_reva,max_delays_ns,11.072
 pombal_btb_reva,period_ns,1.072
-pombal_btb_reva,power_mw,71.2605
-pombal_btb_reva,setup_slack_ns,-0.084194
-pombal_btb_reva,synth_cells,50444
-pombal_btb_reva,timed_endpoints,37768
-pombal_btb_reva,wire_length_um,640113
+pombal_btb_reva,power_mw,71.4916
+pombal_btb_reva,setup_slack_ns,-0.030573
+pombal_btb_reva,synth_cells,50737
+pombal_btb_reva,timed_endpoints,38348
+pombal_btb_reva,wire_length_um,585134
 pombal_btb_revb,bench_cycles,4835
 pombal_btb_revb,bench_first_install_cycles,7
 pombal_btb_revb,bench_region_install_cycles,24
-pombal_btb_revb,cell_area_um2,8819.43
+pombal_btb_revb,cell_area_um2,8951.04
 pombal_btb_revb,core_area_um2,23514
 pombal_btb_revb,die_area_um2,24195.9
-pombal_btb_revb,excepted_endpoints,3216
+pombal_btb_revb,excepted_endpoints,3220
 pombal_btb_revb,exceptions,20
-pombal_btb_revb,hold_slack_ns,-0.016671
+pombal_btb_revb,hold_slack_ns,-0.001324
 pombal_btb_revb,max_delays_ns,11.072
 pombal_btb_revb,period_ns,1.072
-pombal_btb_revb,power_mw,70.8827
-pombal_btb_revb,setup_slack_ns,-0.076865
-pombal_btb_revb,synth_cells,50444
-pombal_btb_revb,timed_endpoints,37766
-pombal_btb_revb,wire_length_um,556673
+pombal_btb_revb,power_mw,71.432
+pombal_btb_revb,setup_slack_ns,-0.046602
+pombal_btb_revb,synth_cells,50737
+pombal_btb_revb,timed_endpoints,38350
+pombal_btb_revb,wire_length_um,563257

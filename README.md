@@ -8,35 +8,37 @@ branches are written back into the table. It is implemented in ASAP7 at 933 MHz 
 0.63 V, 100 C, 5% OCV) in two outlines: revision A and the narrower revision B, which gives 5% of
 its width on the east edge to the direction predictor.
 
-![Revision A after routing (run F3)](runs/images/f3_reva_cells_small.png)
+![Revision A after routing (run F4)](runs/images/f4_reva_cells_small.png)
 
-Revision A after routing (run F3): the twelve SRAMs in three groups along the south edge, each
+Revision A after routing (run F4): the twelve SRAMs in three groups along the south edge, each
 group around a channel of input and output registers; the north band and east column hold the
 logic.
 
 ## Targets and results
 
-The design is **not signed off**. Run F3 took both levels through routing to GDS and ran the
-whole `signoff run` of each: both end `SIGNOFF FAIL`, with 19 checks passed and 8 failed each,
-and every failing check stands in `signoff/pending` with its figures. The flow has since been
-changed for each finding; those changes and an RTL change (channel registers kept apart) have not
-been rebuilt yet. Figures are from run F3 (commit feba540, record `runs/f3_first_full_pass.rst`)
-unless another run is named.
+The design is **not signed off**. Run F4 rebuilt both levels from the checkout through routing,
+the Vt-swap ECO and GDS, and ran the whole `signoff run` of each. Both end `SIGNOFF OPEN`: every
+check passes except `slack`, `clocks`, `electrical` and `rtl`, which stand in `signoff/pending`
+with their figures. The grid, the SRAM supplies, LVS and the static drop, which failed in run F3,
+pass. Figures are from run F4 (record `runs/f4_second_full_pass.rst`) unless another run is named.
 
 | target (the specification's) | limit | revision A | revision B |
 |---|---|---|---|
-| core clock, setup, SS, extracted | 1,072 ps | -84.2 ps, 138 endpoints | -76.9 ps, 123 endpoints |
-| hold, every corner, 8 ps uncertainty | no violation | -1.1 ps, 3 endpoints | -16.7 ps at FF, 13 endpoints |
+| core clock, setup, SS, extracted | 1,072 ps | -30.6 ps, 2 endpoints | -46.6 ps, 12 endpoints |
+| hold, every corner, 8 ps uncertainty | no violation | -29.7 ps at FF, 1 scan endpoint | -1.3 ps at FF, 2 endpoints |
+| clock slew at the register clock pins, TT | 60 ps | 312 ps, 75 pins over | 151 ps, 106 pins over |
+| port-register skew | within 53.6 ps of the mean | passes | passes |
+| signal slew | 320 ps | 412 ps, 13 pins over | 778 ps, 57 pins over |
 | request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
 | 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
-| size | about 50,000 cells | 50,444 synthesized, 59,128 placed | 57,578 placed |
-| SLVT share | at most 25% of cells | 16.2% | 16.1% |
-| utilization | 50% (A), about 55% (B) | 50.1% after placement | 54.1% after placement |
+| size | about 50,000 cells | 50,737 synthesized, 58,722 placed | 58,345 placed |
+| SLVT share | at most 25% of cells | 16.0% | 16.2% |
+| utilization | 50% (A), about 55% (B) | 50.4% after placement | 54.6% after placement |
 | outline | about 1.6:1, long edge north | 201.582 x 126.360 um | 191.484 x 126.360 um, pins at A's places |
-| static IR drop per rail | 3% | VDD not in one piece; VSS 16.6% | VSS 16.7% |
-| DRC, LVS | clean | DRC 0; LVS 1 open (VDD of two SRAMs) | the same |
+| static IR drop per rail | 3% | VSS 2.31%, VDD 1.47% | VSS 2.31%, VDD 1.47% |
+| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | antennas | clean | `check_antennas` 0; the sign-off command has no ASAP7 antenna rules | the same |
-| power, TT, bench run `workload` | | 71.3 mW, of which SRAMs 61.7 mW (estimate) | 70.9 mW |
+| power, TT, bench run `workload` | | 71.5 mW, of which SRAMs 61.7 mW (estimate) | 71.4 mW, of which SRAMs 61.7 mW (estimate) |
 | coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | |
 | mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | |
 
@@ -65,8 +67,9 @@ a step and ends with `ci: N passed, N failed`.
 
 rebuilds both levels from the checkout to GDS, with the Vt-swap ECO on the routed database
 (`make eco`) and the views, runs the whole `signoff run` of each level, and then the project's own
-checks on the final databases and netlists. Its steps took
-about three hours on 14 threads in run F3, which ran them one by one, and it runs outside CI. `make help` lists the targets for
+checks on the final databases and netlists. It runs outside CI and has not yet run as one
+command: in run F4 its steps ran by hand from one checkout, about four hours from synthesis to the
+end of sign-off on 14 threads, most of it in detailed routing. `make help` lists the targets for
 single stages and checks, each for `REV=a` or `REV=b`.
 
 ## Own checks
@@ -102,24 +105,28 @@ apply.
 
 ## Open
 
-- Rebuild both levels with the flow and RTL changes made for F3's findings, and run the whole
-  sign-off again (`make signoff`): the M7 strap pair every 12.288 um (the floating SRAM VDD of
-  `grid`, `macros`, `lvs` and `ir`), sizeable scan flops and 20% slew and capacitance margins
-  (`slack` and `electrical`), and the channel registers kept apart (`rtl`). The VSS drop of
-  16.6% is not yet diagnosed further. The clock slew behind the SRAM read clock gates comes from
-  leaf buffers that legalization moved out of the full channels, up to 37 um from their flops;
-  the channels need room for them.
+- Setup at SS misses by 30.6 ps in A and 46.6 ps in B. Setup fell 70 to 90 ps from the estimate
+  at global route to the extracted layout on both levels, and the worst paths start on the tag
+  compare's gated clock, whose leaf buffer now stands at the end of a long wire.
+- Clock slew at TT reaches 312 ps in A and 151 ps in B against 60 ps. The tree's sink clusters
+  cross the SRAMs (one register leaf has three flops 70 um apart in three channels), so a leaf
+  buffer cannot stand near all its flops. A limit on the cluster diameter, and keeping each way's
+  read registers in its own channel, are the next steps; neither has been tried.
+- Signal slew at SS: 13 pins in A and 57 in B over 320 ps; the worst net in B is a 44.6 fF net from
+  a `BUFx5` in channel 2 to 37 tag-compare loads, which repair at global route saw under the limit.
+- Hold: one scan path in A misses by 29.7 ps at FF, and two paths in B by 1.3 ps; the Vt-swap ECO
+  found no swap left on them. An ECO that adds buffers on the routed database was tried on run F3
+  and withdrawn, because the detailed router then rerouted every net.
+- `rtl`: 378 registers' next states differ from the RTL and 49 are undecided, while every output,
+  SRAM input, clock and reset is proved equal. Not yet diagnosed; the RTL freeze is not declared
+  until it is.
 - Hold repair adds about 5,000 buffers after the tree, mostly on scan paths whose neighbours hang
-  on different leaves or clock gates. The SRAM clock pins hang on leaves up to 35 um away.
-- The RTL freeze is not declared, since the channel-register change has not yet been through the
-  flow and sign-off. The hand-off views (`make views`) and `make signoff` as a whole have not yet
-  run from one checkout.
+  on different leaves or clock gates.
 - Mutant survivors: one of the 30 (region steering's context flag after reset, which can never
   act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
   `read_done` after a write, a staging clock-gate reset term). The bench does not wrap a counter
   (about 4.3e9 events), and its victim walk stores only ones in the filter address.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
 - ASAP7 in this flow has no metal density fill; "fill" is the filler cells.
-- The timing models are written with the flow's SDC, whose driving cell enters the input arcs.
 - The locked limits give `cells = 100000` as the planned size, while the specification plans
   about 50,000 cells; the size check is therefore looser than the specification.
