@@ -136,7 +136,7 @@ times on the same database. The first run still listed the ``ir`` row of the
 pending list, which its own result cleared, and ended ``SIGNOFF FAIL``. The
 second, without ``--record``, failed ``record`` against run F3's figures in
 ``signoff.csv``. The third, with ``--record``, ended ``SIGNOFF OPEN`` with 23
-checks passed, and its figures equal the first run's. The open checks are ``slack``, ``clocks``,
+checks passed, and its figures equal the first run's apart from a simulation time. The open checks are ``slack``, ``clocks``,
 ``electrical`` and ``rtl`` on both levels, and each stands in
 ``signoff/pending`` with its figures. The tool's own lines are in
 ``f4_signoff_reva.txt`` and ``f4_signoff_revb.txt``, and the figures in
