@@ -74,6 +74,9 @@ export HOLD_SLACK_MARGIN = 10
 # Timing is repaired in the hook after the SRAM clock pins are back on the tree and the port
 # budgets have been taken again from it.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Register clusters at most 25 um across: the tree builder's own choice of 50 um put flops on both
+# sides of an SRAM column on one leaf in run F4 (3 flops 70 um apart, 312 ps of clock slew at TT).
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -30,7 +30,10 @@ proc clock_root {net} {
 # leaf buffers at the centre of their registers
 # The tree builder places a leaf buffer on its branch of the tree, which can be tens of microns from its
 # registers when the gate or the branch point lies across an SRAM. Those long leaf nets broke the clock
-# slew limit at TT in run F3, so each leaf buffer is moved to its registers and legalized.
+# slew limit at TT in run F3, so each leaf buffer is moved to its registers and legalized. A leaf may
+# also drive one of the tree builder's dummy loads (clkload*, an inverter with no load of its own),
+# which moves with it; in run F4 the leaves with a dummy load (726 of 898) were left where they were,
+# and their read-clock leaves stood up to 54 um from their registers.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -44,16 +47,26 @@ foreach inst [$block getInsts] {
   set leaf 1
   set sum_x 0
   set sum_y 0
+  set dummies {}
   foreach load [[$output getNet] getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
-    set master [[$load getInst] getMaster]
+    set load_inst [$load getInst]
+    set master [$load_inst getMaster]
+    if {[string match clkload* [$load_inst getName]]} {
+      set dummy_output [$load_inst getFirstOutput]
+      if {$dummy_output eq "NULL" || [$dummy_output getNet] eq "NULL"
+          || [llength [[$dummy_output getNet] getITerms]] <= 1} {
+        lappend dummies $load_inst
+        continue
+      }
+    }
     if {![string match *DF* [$master getName]] && ![string match *DLL* [$master getName]]} {
       set leaf 0
       break
     }
-    set box [[$load getInst] getBBox]
+    set box [$load_inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
     incr sinks
@@ -68,6 +81,10 @@ foreach inst [$block getInsts] {
   if {abs($x - $old_x) + abs($y - $old_y) > [ord::microns_to_dbu 2.0]} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+      $dummy setPlacementStatus PLACED
+    }
     incr moved
   }
 }

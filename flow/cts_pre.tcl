@@ -15,3 +15,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 50 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# a buffer at each clock port
+# The clock port's net ran 180 um to the roots of the macro and register trees, so its modelled
+# driver gave 220 ps of slew and a 44 ps spread between the two roots in run F4. A buffer beside the
+# pin keeps the port net short, and the tree is built from its output. The buffer is not one of the
+# tree's masters, since the tree builder leaves alone a net that already has one (CTS-0105).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set margin [ord::microns_to_dbu 1.0]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_port_[get_full_name $port]
+    utl::info FLW 55 "clock port [get_full_name $port] buffered at\
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+}
+detailed_placement

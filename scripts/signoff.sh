@@ -4,7 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${NUM_CORES:-7}
+cores=${NUM_CORES:-14}
+half=$((cores / 2))
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
@@ -29,23 +30,28 @@ results() {
 
 # a whole run, whose verdict may be OPEN only for rows of signoff/pending
 signoff_level() {
-  signoff run signoff/pombal_btb_rev$1.toml -j 4 --out build/signoff/full_rev$1
+  signoff run signoff/pombal_btb_rev$1.toml -j 4 --record --out build/signoff/full_rev$1
+}
+
+# ECO, views and sign-off of one routed level
+finish_level() {
+  make eco REV=$1 NUM_CORES=4 && make views REV=$1 NUM_CORES=4 && signoff_level $1
 }
 
 # revision B takes revision A's netlist, so A is synthesized first
-flow() {
-  make eco REV=$1 NUM_CORES=$cores && make views REV=$1 NUM_CORES=$cores
-}
-
 step synth make synth REV=a NUM_CORES=$cores
-step flow_a flow a &
-sleep 10
-step flow_b flow b
-wait
 
-step signoff_a signoff_level a &
-step signoff_b signoff_level b
+# Both levels go to global route side by side. A detailed route of either takes about 24 GB,
+# so the two run one after the other, and revision A is finished while B routes.
+step grt_a make grt REV=a NUM_CORES=$half &
+sleep 10
+step grt_b make grt REV=b NUM_CORES=$half
 wait
+step route_a make route REV=a NUM_CORES=$cores
+step route_b make route REV=b NUM_CORES=$((cores - 4)) &
+step finish_a finish_level a
+wait
+step finish_b finish_level b
 
 for rev in a b; do
   step scan_shift_$rev make scan-shift REV=$rev
