@@ -770,6 +770,12 @@ its own beside the pin, fed from the net that drives the nearest register
 leaf, so that the SRAM is clocked at the level of the registers around it. The
 placed and routed slack of each path is given in the run records.
 
+Each clock port drives one buffer beside its pin, and the tree is built from
+that buffer's output. Without it the modelled port driver saw the whole root
+net, 180 um long, to the roots of the register and clock-gate trees. Register
+clusters of the tree are at most 25 um across, so that no leaf reaches across
+an SRAM column.
+
 
 Size
 ====
