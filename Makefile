@@ -51,7 +51,7 @@ help:
 	@echo "make ci                                the checks of every landing (scripts/ci.sh)"
 	@echo "make synth|floorplan|place [REV=a|b]   flow through placement, with its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
-	@echo "make eco [REV=a|b]                     Vt swaps on the routed database, final report and GDS"
+	@echo "make eco [REV=a|b]                     Vt swaps and hold delay cells on the routed database, final report and GDS"
 	@echo "make views [REV=a|b]                   abstract LEF and Liberty at each corner"
 	@echo "make scan-shift|reset-sim [REV=a|b]    scan shift and four-state reset simulations of 6_final.v"
 	@echo "make signoff                           both levels from the checkout, signoff run, own checks"
@@ -121,8 +121,9 @@ finish: route $(FLOW_BUILD)/floorplan/finish.stamp
 	$(ORFS) finish
 
 # Vt swaps on the routed database for the last hold and setup misses, timed with the final report's
-# extracted parasitics; the swapped flavours share each cell's layout, so no wire changes, and the
-# final report and GDS are written again in a variant of their own
+# extracted parasitics; the swapped flavours share each cell's layout, so no wire changes. Hold
+# misses left after the swaps get delay cells, whose nets alone are routed again. The final report
+# and GDS are written again in a variant of their own.
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/eco
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
@@ -130,7 +131,7 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl flow/hold_eco.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_swap_in.odb
@@ -138,6 +139,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_swap_in.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_swap
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold
 	$(ORFS_ECO) do-6_report do-gds
 
 # hand-off views: abstract LEF and one Liberty model a corner, each corner in a session of its

@@ -104,7 +104,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 set setup_swaps 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 16} {incr round} {
   set changed [swap_round max $setup_target {R L L SL} slack_min [expr {$hold_target + 10}]]
   incr setup_swaps $changed
   report_slack "setup round $round, $changed cells to a faster flavour"
@@ -114,5 +114,5 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 utl::info FLW 81 "$hold_swaps cells to a slower and $setup_swaps to a faster flavour, SLVT $slvt_cells of $logic_cells logic cells"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_swapped.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_swapped.sdc
