@@ -31,6 +31,10 @@ early:
 ci:
 	scripts/ci.sh
 
+# formal proofs that the mutant check's survivors change no port, each with a negative variant
+mutant-proofs:
+	scripts/mutant_proofs.sh
+
 # flow through global placement, one revision at a time: make place REV=b
 FLOW_BUILD := $(CURDIR)/build/flow/rev$(REV)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/base
@@ -39,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: help model cases bench function early ci synth floorplan place cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: help model cases bench function early ci mutant-proofs synth floorplan place cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan clean-flow
 
 help:
@@ -49,6 +53,7 @@ help:
 	@echo "make function [REV=a|b]                signoff: lock, design, bench, coverage and mutants"
 	@echo "make early [REV=a|b]                   signoff --early on the placed database"
 	@echo "make ci                                the checks of every landing (scripts/ci.sh)"
+	@echo "make mutant-proofs                     proofs that the mutant survivors change no port"
 	@echo "make synth|floorplan|place [REV=a|b]   flow through placement, with its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
 	@echo "make eco [REV=a|b]                     Vt swaps and hold delay cells on the routed database, final report and GDS"

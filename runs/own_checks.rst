@@ -96,5 +96,138 @@ run once on a bad input and failed, as recorded here.
        slow fast``, exit 1; its guard against an SDC without driving cells
        (FLW-0060) has not been seen to fail
 
+   * - ``scripts/mutant_proofs.sh`` (``make mutant-proofs``), survivors 4
+       and 96
+     - the negative variant: region steering takes a result that no read of
+       the scheduler stands behind
+     - ``FAIL`` on ``no_context_no_quarter`` at step 1, counted as the
+       expected failure
+   * - ``scripts/mutant_proofs.sh``, survivor 97
+     - the negative variant: ``array_way`` required equal in every state
+     - ``FAIL`` on ``way_differs_only_waiting`` at step 4
+   * - ``scripts/mutant_proofs.sh``, survivor 103
+     - the negative variant: the tag compare looks up and reads the array at
+       free times, not at the scheduler's
+     - ``FAIL`` on ``same_fields``, ``same_hit`` and ``same_parity_count``
+       at step 9; an earlier run of the same task failed on
+       ``same_array_data``, since the solver picks the trace
+   * - ``scripts/mutant_proofs.sh``, survivor 108
+     - the negative variant: bank 1's contents required equal from reset
+     - ``FAIL`` on ``same_bank_once_loaded`` at step 1
+   * - ``scripts/mutant_proofs.sh``
+     - in copies of the checkout: the ``read_done`` line of ``sram_way``
+       with its operands swapped; survivor 96 written as ``1'b1 ||``, which
+       does change ``target_request``; the steering negative variant made
+       equal to its proof; ``sby`` off the path
+     - ``FAIL mutant proofs: the mutants could not be written``; ``FAIL
+       mutant 4, 96 proof: steering ended FAIL``, with the negative variant
+       also counted as failed, since it failed on another property; ``FAIL
+       mutant 4, 96 negative: steering ended PASS``; ``FAIL mutant proofs:
+       sby is not installed``; each exit 1
+
 The testbench itself is judged by the sign-off mutant check, which
 ``make function`` runs and CI repeats on every landing.
+
+Proofs of the mutant survivors
+------------------------------
+
+The sign-off mutant check of run F4 catches 29 of 30 mutants drawn over all
+modules and 16 of 20 in control logic. A repeat of ``signoff run --only
+mutants`` on the same RTL reports the same five survivors.
+``make mutant-proofs`` proves of each that it leaves the outputs of its
+modules unchanged wherever they are read. ``tests/formal/write_mutants.py`` writes each survivor from the RTL of
+the checkout as the sign-off report words it, and stops when one of its
+replacements no longer matches exactly once, so that a change to the RTL
+cannot leave a proof on a stale mutant. Each proof runs original and mutant
+side by side in SymbiYosys from one reset, with every other input free, and
+each has a negative variant that must fail on a named property. A proof that
+ends undecided, in error or in its time-out, and a missing tool, fail the
+script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - survivor
+     - change, as the sign-off reports it
+     - what the proof shows
+   * - 4
+     - ``demand_grant`` inverted in the logic of ``context_valid``
+       (``region_steering``)
+     - Region steering and both mutants run in the loop with the array
+       scheduler. No quarter is eligible while the context is not valid, so
+       ``context_valid`` never decides ``target_request``. Every output of
+       both mutants equals the original's in every cycle (``steering.sby``,
+       k-induction).
+   * - 96
+     - ``context_valid`` stuck at 1 (``region_steering``)
+     - The same proof.
+   * - 97
+     - the case match of ``ACCESS`` inverted in the logic of ``array_way``
+       (``control_registers``)
+     - Every register and output other than ``array_way`` is equal.
+       ``array_way`` takes a write of ``ARRAY_INDEX`` one cycle late and
+       differs only in ``WAIT_REQUEST_LOW``, while ``array_request`` is high
+       only in ``WAIT_ARRAY`` (``registers.sby``, k-induction).
+   * - 103
+     - ``write_enable`` stuck at 0 in the logic of ``read_done`` of way 4
+       (``sram_way``, channel 1, position 0)
+     - A write into way 4 also loads its read register. The array
+       scheduler, way array and tag compare run with the mutated way in
+       place of way 4, and the SRAMs are cut out, so their outputs are free
+       values that both sides share. The tag compare reads way 4 only after
+       a read has loaded it in both. ``hit``, ``target_quarters`` and the
+       parity count are equal in every cycle, the hit fields after every
+       lookup and the array word after every array read (``array.sby``,
+       property-directed reachability).
+   * - 108
+     - ``reset_n`` stuck at 1 in the enable of bank 1's clock gate
+       (``staging_buffer``)
+     - Bank 1 is not loaded in reset. Until its first write it holds nothing
+       valid, offers no candidate and no duplicate, and counts no discard,
+       and from that write on its contents are equal. Every other output and
+       register is equal, ``discard_quarter`` whenever ``discard_clear`` is
+       set (``staging.sby``, k-induction).
+
+Each proof ends at the outputs of its modules, and the last step to the ports
+is taken by reading the RTL, not by a proof. For 97, the array scheduler
+reads ``array_way`` only with ``array_request`` and, three cycles later, only
+for the array read that it granted. For 103, the staging buffer takes the hit
+fields only with ``staging_valid``, which the proof ties to a lookup in the
+cycle before, and the control registers take the array word only at the end
+of an array read. For 108, the install picker uses bank 1's region only for a
+candidate of bank 1, and the request filter uses ``discard_quarter`` only
+with ``discard_clear``. Every proof holds ``scan_en`` at 0, as the sign-off
+holds the clock gates' test pin, models the kit's clock gate by its function
+(``tests/formal/icg_cell.sv``, a latch and an AND gate) and starts the
+registers without a reset equal on both sides, as in one chip. The proof of
+103 takes the two sides' SRAM outputs as equal in every cycle, which follows
+from their equal pins and contents but is not itself proved.
+
+One run of ``make mutant-proofs`` on two threads, on the RTL of run F4, took
+545 s, too long for CI, so it runs outside it. Its tasks took these times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - proof
+     - proof (s)
+     - negative (s)
+     - negative variant's failure
+   * - ``steering.sby``
+     - 2
+     - 2
+     - ``no_context_no_quarter``, step 1
+   * - ``registers.sby``
+     - 55
+     - 30
+     - ``way_differs_only_waiting``, step 4
+   * - ``array.sby``
+     - 96
+     - 48
+     - ``same_fields``, ``same_hit`` and ``same_parity_count``, step 9
+   * - ``staging.sby``
+     - 301
+     - 11
+     - ``same_bank_once_loaded``, step 1

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Proofs that the survivors of the sign-off mutant check change no port, each with a negative
+# variant that must fail.
+# Usage: scripts/mutant_proofs.sh [steering|registers|array|staging ...]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=$root/build/formal
+start=$SECONDS
+failures=0
+
+fail() {
+  echo "FAIL mutant proofs: $*"
+  exit 1
+}
+
+for tool in python3 yosys yosys-abc sby yosys-smtbmc yices-smt2 timeout; do
+  command -v $tool > /dev/null || fail "$tool is not installed"
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+python3 tests/formal/write_mutants.py --root . --out "$out/mutants" || fail "the mutants could not be written"
+
+# one sby task; a proof must end PASS, a negative variant FAIL on the named property
+run_task() {
+  local proof=$1 task=$2 mutants=$3 property=$4
+  local folder=$out/${proof}_$task
+  local task_start=$SECONDS
+  timeout 900 sby -j 2 -f -d "$folder" "tests/formal/$proof.sby" "$task" > "$out/${proof}_$task.log" 2>&1
+  local status
+  status=$(awk '{print $1; exit}' "$folder/status" 2>/dev/null)
+  local seconds=$((SECONDS - task_start))
+  if [ "$task" = proof ]; then
+    if [ "$status" = PASS ]; then
+      echo "PASS mutant $mutants: $proof proved ($seconds s)"
+      return
+    fi
+  else
+    local failed
+    failed=$(grep -o "failed assertion [a-z_]*\.$property at " "$out/${proof}_$task.log" | head -1 | awk '{print $3}')
+    if [ "$status" = FAIL ] && [ -n "$failed" ]; then
+      echo "PASS mutant $mutants negative: $proof fails on ${failed#*.}, as it must ($seconds s)"
+      return
+    fi
+  fi
+  echo "FAIL mutant $mutants $task: $proof ended ${status:-without a status} ($seconds s), see $out/${proof}_$task.log"
+  failures=$((failures + 1))
+}
+
+proofs=("$@")
+[ ${#proofs[@]} -gt 0 ] || proofs=(steering registers array staging)
+tasks=0
+for proof in "${proofs[@]}"; do
+  case $proof in
+    steering) mutants="4, 96"; property=no_context_no_quarter ;;
+    registers) mutants=97; property=way_differs_only_waiting ;;
+    array) mutants=103; property="same_[a-z_]*" ;;
+    staging) mutants=108; property=same_bank_once_loaded ;;
+    *) fail "no proof named $proof" ;;
+  esac
+  run_task "$proof" proof "$mutants" ""
+  run_task "$proof" negative "$mutants" "$property"
+  tasks=$((tasks + 2))
+done
+
+[ $failures -eq 0 ] || fail "$failures of $tasks tasks, $((SECONDS - start)) s"
+echo "PASS mutant proofs: ${proofs[*]} proved, and their negative variants failed, $((SECONDS - start)) s"

@@ -46,8 +46,8 @@ pass. Figures are from run F4 (record `runs/f4_second_full_pass.rst`) unless ano
 
 The project needs the machine's `signoff` command, which is its sign-off (`signoff help`), and
 OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its Yosys, OpenROAD and
-KLayout, Verilator 5, Icarus Verilog, Python 3 and GNU make. `make run-images` also needs
-ImageMagick's `convert`.
+KLayout, Verilator 5, Icarus Verilog, Python 3 and GNU make. `make mutant-proofs` also needs
+SymbiYosys (`sby`) with the Yices 2 solver, and `make run-images` needs ImageMagick's `convert`.
 
 ## Use
 
@@ -84,6 +84,7 @@ project has short checks of its own. Each was seen to fail on a bad input
 | four-state reset: no control output unknown after reset, netlist and RTL | `make reset-sim REV=a` |
 | utilization by the plan's definition, SLVT share, macros, keep-outs, supplies, pin sides, M7 reservation on the routed wires, scan chains, revision B's pins at revision A's places and inside its outline | `make check-layout` |
 | insertion delay, skew at the port registers and the SRAMs, clock slew | `make clock-report REV=a` |
+| proofs that the five survivors of the sign-off mutant check change no port, each with a negative variant that must fail | `make mutant-proofs` |
 
 The design is flat, one netlist in each outline, so flat timing across a hierarchy does not
 apply.
@@ -124,8 +125,11 @@ apply.
   on different leaves or clock gates.
 - Mutant survivors: one of the 30 (region steering's context flag after reset, which can never
   act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
-  `read_done` after a write, a staging clock-gate reset term). The bench does not wrap a counter
-  (about 4.3e9 events), and its victim walk stores only ones in the filter address.
+  `read_done` after a write, a staging clock-gate reset term). `make mutant-proofs` proves of each
+  that the outputs of its modules are unchanged, or change only in cycles in which nothing reads
+  them; the step from there to the ports is taken by reading the RTL (`runs/own_checks.rst`). The
+  bench does not wrap a counter (about 4.3e9 events), and its victim walk stores only ones in the
+  filter address.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
 - ASAP7 in this flow has no metal density fill; "fill" is the filler cells.
 - The locked limits give `cells = 100000` as the planned size, while the specification plans
