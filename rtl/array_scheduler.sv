@@ -78,7 +78,8 @@ module array_scheduler (
   logic [3:0] stage_lookup;
   logic [3:0] stage_array;
   logic [2:0] stage_array_read;
-  logic [3:0] stage_current;
+  // stage 0 of the current-read flags is stage_lookup[0], which synthesis merges with any copy
+  logic [3:1] stage_current;
   logic [3:0] stage_cancel;
   logic [3:0] stage_demand;
   logic [3:0] stage_bank;
@@ -222,7 +223,7 @@ module array_scheduler (
       stage_lookup <= {stage_lookup[2:0], read_grant};
       stage_array <= {stage_array[2:0], array_grant};
       stage_array_read <= {stage_array_read[1:0], array_grant && !array_write};
-      stage_current <= {stage_current[2:0] & ~{3{demand_grant}}, read_grant};
+      stage_current <= {stage_current[2:1], stage_lookup[0]} & ~{3{demand_grant}};
       stage_cancel <= {stage_cancel[2:0] | stage_cancelled, 1'b0};
     end
   end
