@@ -205,7 +205,11 @@ registers without a reset equal on both sides, as in one chip. The proof of
 from their equal pins and contents but is not itself proved.
 
 One run of ``make mutant-proofs`` on two threads, on the RTL of run F4, took
-545 s, too long for CI, so it runs outside it. Its tasks took these times.
+545 s, too long for CI, so it runs outside it. Its tasks took the times
+below. A second run, niced on a machine busy with detailed routing, ended
+the staging proof at its time-out of 900 s, and so failed; the time-out is
+now 3,600 s. A third run, on the RTL of the current-read flags' change and
+beside the same routing, passed every task in 689 s (staging 408 s).
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ run_task() {
   local proof=$1 task=$2 mutants=$3 property=$4
   local folder=$out/${proof}_$task
   local task_start=$SECONDS
-  timeout 900 sby -j 2 -f -d "$folder" "tests/formal/$proof.sby" "$task" > "$out/${proof}_$task.log" 2>&1
+  timeout 3600 sby -j 2 -f -d "$folder" "tests/formal/$proof.sby" "$task" > "$out/${proof}_$task.log" 2>&1
   local status
   status=$(awk '{print $1; exit}' "$folder/status" 2>/dev/null)
   local seconds=$((SECONDS - task_start))
