@@ -581,6 +581,16 @@ with the measured area at the chosen filter depth. At depth 52 the cells take
 199.422 um x 124.200 um and its die 201.582 um x 126.360 um, with a 1.08 um
 margin. Revision B keeps the height and is 191.484 um wide.
 
+The RTL is frozen as of commit 68be697, which takes stage 0 of the
+current-read flags from ``stage_lookup[0]``. Its netlist is that of run F5,
+which the sign-off's RTL comparison matches to the frozen RTL: 50,749 cells
+and 7,286 um² of standard cells from synthesis, and 8,242 um² of cells and
+taps after placement. The outlines stand. Revision A's die of
+201.582 um x 126.360 um (25,472 um²) gives a utilization of 50.4% after
+placement, and revision B's of 191.484 um x 126.360 um (24,196 um²) gives
+54.6% (run F5). After the freeze every RTL change needs a reason from a
+report, a review or a failing test, written in its commit and run record.
+
 Revision A
 ----------
 
