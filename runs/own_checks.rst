@@ -114,6 +114,12 @@ run once on a bad input and failed, as recorded here.
    * - ``scripts/mutant_proofs.sh``, survivor 108
      - the negative variant: bank 1's contents required equal from reset
      - ``FAIL`` on ``same_bank_once_loaded`` at step 1
+   * - ``scripts/mutant_proofs.sh``, survivors 90 and 93
+     - the negative variant: every entry's address required equal from
+       reset, with the fill pointers started equal
+     - ``FAIL`` on ``same_address_once_valid`` at step 1; with two copies of
+       the original in place of the mutants the same variant passed its
+       base case in steps 0 and 1 and was stopped in step 2
    * - ``scripts/mutant_proofs.sh``
      - in copies of the checkout: the ``read_done`` line of ``sram_way``
        with its operands swapped; survivor 96 written as ``1'b1 ||``, which
@@ -143,6 +149,12 @@ side by side in SymbiYosys from one reset, with every other input free, and
 each has a negative variant that must fail on a named property. A proof that
 ends undecided, in error or in its time-out, and a missing tool, fail the
 script.
+
+The current-read flags' change draws another set of mutants. On its RTL,
+``signoff run --only mutants`` catches 29 of 30 mutants over all modules and
+14 of 20 in control logic, with one more proved equivalent by the command,
+which is exactly the limit of 70%. Its survivors are 4, 96, 97, 103 and 108,
+as before, and two new ones in the installed-tag filter, 90 and 93.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +200,18 @@ script.
        and from that write on its contents are equal. Every other output and
        register is equal, ``discard_quarter`` whenever ``discard_clear`` is
        set (``staging.sby``, k-induction).
+   * - 90, 93
+     - ``!reset_n`` stuck at 0 in the enable of entry 22's clock gate (90),
+       and ``reset_n`` stuck at 1 there in entry 0's (93)
+       (``install_filter``)
+     - Entry 22, or entry 0, is not loaded in reset. An entry is read only
+       through ``held``, while its valid bit is set, and that bit is set only
+       by a write, which loads the entry on both sides. The proof is to
+       show that the fill pointer, the valid and victim-pending bits, the
+       matches by entry and both outputs are equal in every cycle, and so
+       is the address of every valid entry, with the original and both
+       mutants side by side at the depth of 52 (``filter.sby``,
+       k-induction). It has not been seen to end, see below.
 
 Each proof ends at the outputs of its modules, and the last step to the ports
 is taken by reading the RTL, not by a proof. For 97, the array scheduler
@@ -197,7 +221,12 @@ fields only with ``staging_valid``, which the proof ties to a lookup in the
 cycle before, and the control registers take the array word only at the end
 of an array read. For 108, the install picker uses bank 1's region only for a
 candidate of bank 1, and the request filter uses ``discard_quarter`` only
-with ``discard_clear``. Every proof holds ``scan_en`` at 0, as the sign-off
+with ``discard_clear``. For 90 and 93 the filter's only outputs are
+``lookup_hit`` and ``probe_hit``, so nothing further is read. Its entries
+are on the scan chains of the netlist, where an entry left unloaded by a
+capture cycle in reset would show at ``scan_out``; the RTL ties ``scan_out``
+low and the sign-off holds ``scan_en`` at 0, so neither the mutant check nor
+the proof reaches that case. Every proof holds ``scan_en`` at 0, as the sign-off
 holds the clock gates' test pin, models the kit's clock gate by its function
 (``tests/formal/icg_cell.sv``, a latch and an AND gate) and starts the
 registers without a reset equal on both sides, as in one chip. The proof of
@@ -210,6 +239,21 @@ below. A second run, niced on a machine busy with detailed routing, ended
 the staging proof at its time-out of 900 s, and so failed; the time-out is
 now 3,600 s. A third run, on the RTL of the current-read flags' change and
 beside the same routing, passed every task in 689 s (staging 408 s).
+
+The filter proof of 90 and 93 has not been seen to end, so
+``make mutant-proofs`` now fails on it at its time-out, and the two
+survivors are not proved. Run beside the routing on one thread each, its
+k-induction (yices, depth 4) passed the base case in 6 s and was still
+undecided in the induction step after 26 minutes, and ABC's PDR on the same
+check had proved 2 of its 10 assertions after 11 minutes; both were stopped
+there. With ``held`` and ``probe_match`` also compared in the same step as
+the state, the induction step was undecided after 11 minutes. With the matches, the slot hits and the outputs compared in the same
+step as the state, the induction step was undecided after 10 minutes at the
+full depth, after 3 minutes at 24 entries, and passed in 29 s at 8 entries
+(mutant 90 moved to entry 6 for that trial). The induction must be made to
+close, for example by proving the state invariant apart from the compares,
+before these two survivors count as proved. Its negative variant failed on
+``same_address_once_valid`` at step 1 in 16 s.
 
 .. list-table::
    :header-rows: 1

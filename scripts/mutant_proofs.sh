@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Proofs that the survivors of the sign-off mutant check change no port, each with a negative
 # variant that must fail.
-# Usage: scripts/mutant_proofs.sh [steering|registers|array|staging ...]
+# Usage: scripts/mutant_proofs.sh [steering|registers|array|staging|filter ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -50,7 +50,7 @@ run_task() {
 }
 
 proofs=("$@")
-[ ${#proofs[@]} -gt 0 ] || proofs=(steering registers array staging)
+[ ${#proofs[@]} -gt 0 ] || proofs=(steering registers array staging filter)
 tasks=0
 for proof in "${proofs[@]}"; do
   case $proof in
@@ -58,6 +58,7 @@ for proof in "${proofs[@]}"; do
     registers) mutants=97; property=way_differs_only_waiting ;;
     array) mutants=103; property="same_[a-z_]*" ;;
     staging) mutants=108; property=same_bank_once_loaded ;;
+    filter) mutants="90, 93"; property=same_address_once_valid ;;
     *) fail "no proof named $proof" ;;
   esac
   run_task "$proof" proof "$mutants" ""

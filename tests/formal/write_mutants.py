@@ -37,11 +37,19 @@ MUTANTS = {
     "staging_buffer_mutant_108": ("rtl/staging_buffer.sv", "staging_buffer", [
         (".enable(bank_write[bank] || !reset_n),", ".enable(bank_write[bank] || (bank == 0 && !reset_n)),"),
     ]),
+    # survivor 90: '!reset_n' stuck at 0 in the enable of entry 22's clock gate
+    "install_filter_mutant_90": ("rtl/install_filter.sv", "install_filter", [
+        (".enable(write_select[entry] || !reset_n),", ".enable(write_select[entry] || (entry == 22 ? 1'b0 : !reset_n)),"),
+    ]),
+    # survivor 93: reset_n stuck at 1 in the enable of entry 0's clock gate
+    "install_filter_mutant_93": ("rtl/install_filter.sv", "install_filter", [
+        (".enable(write_select[entry] || !reset_n),", ".enable(write_select[entry] || !(entry == 0 ? 1'b1 : reset_n)),"),
+    ]),
 }
 
 
 def mutate(text, module, name, replacements):
-    replacements = [(f"module {module} (", f"module {name} (")] + replacements
+    replacements = [(f"module {module} ", f"module {name} ")] + replacements
     for old, new in replacements:
         count = text.count(old)
         if count != 1:

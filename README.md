@@ -84,7 +84,7 @@ project has short checks of its own. Each was seen to fail on a bad input
 | four-state reset: no control output unknown after reset, netlist and RTL | `make reset-sim REV=a` |
 | utilization by the plan's definition, SLVT share, macros, keep-outs, supplies, pin sides, M7 reservation on the routed wires, scan chains, revision B's pins at revision A's places and inside its outline | `make check-layout` |
 | insertion delay, skew at the port registers and the SRAMs, clock slew | `make clock-report REV=a` |
-| proofs that the five survivors of the sign-off mutant check change no port, each with a negative variant that must fail | `make mutant-proofs` |
+| proofs that the survivors of the sign-off mutant check change no port, each with a negative variant that must fail; the filter proof of survivors 90 and 93 does not yet end | `make mutant-proofs` |
 
 The design is flat, one netlist in each outline, so flat timing across a hierarchy does not
 apply.
@@ -127,7 +127,10 @@ apply.
   act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
   `read_done` after a write, a staging clock-gate reset term). `make mutant-proofs` proves of each
   that the outputs of its modules are unchanged, or change only in cycles in which nothing reads
-  them; the step from there to the ports is taken by reading the RTL (`runs/own_checks.rst`). The
+  them; the step from there to the ports is taken by reading the RTL (`runs/own_checks.rst`). On the
+  RTL of the current-read flags' change the check draws two more control survivors, 90 and 93 (an
+  installed-tag filter entry's clock gate not opened in reset), and scores 70% of 20, exactly the
+  limit. Their proof is written but its induction has not been seen to end, so they are not proved. The
   bench does not wrap a counter (about 4.3e9 events), and its victim walk stores only ones in the
   filter address.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
