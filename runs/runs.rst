@@ -151,6 +151,26 @@ record.
      - 0, LVS clean
      - 8,951.0 placed
      - f4_second_full_pass.rst
+   * - F5
+     - revision A
+     - global route (repair estimate); detailed route not ended
+     - +5.0
+     - 0
+     - -39.7 ps at FF, estimate
+     - 0
+     - not run
+     - 8,242 placed
+     - f5_third_full_pass.rst
+   * - F5
+     - revision B
+     - global route (repair estimate)
+     - +5.1
+     - 0
+     - +10.0 ps, estimate
+     - 0
+     - not run
+     - 8,240 placed
+     - f5_third_full_pass.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -18,9 +18,17 @@ logic.
 
 The design is **not signed off**. Run F4 rebuilt both levels from the checkout through routing,
 the Vt-swap ECO and GDS, and ran the whole `signoff run` of each. Both end `SIGNOFF OPEN`: every
-check passes except `slack`, `clocks`, `electrical` and `rtl`, which stand in `signoff/pending`
-with their figures. The grid, the SRAM supplies, LVS and the static drop, which failed in run F3,
-pass. Figures are from run F4 (record `runs/f4_second_full_pass.rst`) unless another run is named.
+check passes except `slack`, `clocks`, `electrical` and `rtl`. The `rtl` miss was the check's
+pairing of a register that synthesis merges, which the RTL no longer holds, and the check now
+passes on run F5's netlist; `slack`, `clocks` and `electrical` stand in `signoff/pending` with
+their figures. Run F5, the first `make signoff` as one command, builds the clock tree anew (a
+buffer at each clock port, register clusters of at most 25 um, leaf buffers moved to their
+registers), and reached revision A's detailed route but no sign-off in the time of its session
+(record `runs/f5_third_full_pass.rst`). Figures are from run F4 (record
+`runs/f4_second_full_pass.rst`) unless another run is named.
+
+The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
+report, a review or a failing test, written in its commit and run record.
 
 | target (the specification's) | limit | revision A | revision B |
 |---|---|---|---|
@@ -65,12 +73,14 @@ a step and ends with `ci: N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, with the Vt-swap ECO on the routed database
-(`make eco`) and the views, runs the whole `signoff run` of each level, and then the project's own
-checks on the final databases and netlists. It runs outside CI and has not yet run as one
-command: in run F4 its steps ran by hand from one checkout, about four hours from synthesis to the
-end of sign-off on 14 threads, most of it in detailed routing. `make help` lists the targets for
-single stages and checks, each for `REV=a` or `REV=b`.
+rebuilds both levels from the checkout to GDS, with the ECO on the routed database (`make eco`:
+Vt swaps, then delay cells for the hold misses left) and the views, runs the whole `signoff run`
+of each level, and then the project's own checks on the final databases and netlists. It runs
+outside CI. In run F5, on 14 threads, synthesis and both global routes took 1 h 5 min, and
+revision A's detailed route had not ended after 3 h 25 min (11 violations left from its sixth
+pass on), so the run reached neither the ECO nor sign-off, and revision B's detailed route did
+not start. `make help` lists the targets for single stages and checks, each for
+`REV=a` or `REV=b`.
 
 ## Own checks
 
@@ -109,18 +119,27 @@ apply.
 - Setup at SS misses by 30.6 ps in A and 46.6 ps in B. Setup fell 70 to 90 ps from the estimate
   at global route to the extracted layout on both levels, and the worst paths start on the tag
   compare's gated clock, whose leaf buffer now stands at the end of a long wire.
-- Clock slew at TT reaches 312 ps in A and 151 ps in B against 60 ps. The tree's sink clusters
-  cross the SRAMs (one register leaf has three flops 70 um apart in three channels), so a leaf
-  buffer cannot stand near all its flops. A limit on the cluster diameter, and keeping each way's
-  read registers in its own channel, are the next steps; neither has been tried.
+- Clock slew at TT reaches 312 ps in A and 151 ps in B against 60 ps (run F4). The tree's sink
+  clusters crossed the SRAMs, and leaf buffers that drove the tree builder's dummy loads were not
+  moved to their registers. Run F5 limits the clusters to 25 um and moves those leaves too; at
+  global route, with placement parasitics at SS, its worst register clock slew is 39.7 ps (A)
+  and 53.0 ps (B). Not yet extracted or signed off.
+- Port-register skew in revision B at F5's global route, placement parasitics at SS: the port
+  registers arrive within 60.6 ps of their mean, over the 53.6 ps limit (A: 20.1 ps). Run F4's B
+  passed at sign-off (49.9 ps).
 - Signal slew at SS: 13 pins in A and 57 in B over 320 ps; the worst net in B is a 44.6 fF net from
   a `BUFx5` in channel 2 to 37 tag-compare loads, which repair at global route saw under the limit.
-- Hold: one scan path in A misses by 29.7 ps at FF, and two paths in B by 1.3 ps; the Vt-swap ECO
-  found no swap left on them. An ECO that adds buffers on the routed database was tried on run F3
-  and withdrawn, because the detailed router then rerouted every net.
-- `rtl`: 378 registers' next states differ from the RTL and 49 are undecided, while every output,
-  SRAM input, clock and reset is proved equal. Not yet diagnosed; the RTL freeze is not declared
-  until it is.
+- Hold: one scan path in A misses by 29.7 ps at FF, and two paths in B by 1.3 ps (run F4); the
+  Vt-swap ECO found no swap left on them. `make eco` now adds delay cells in front of the pins that
+  still miss hold and routes their nets again. It was tried only up to the detailed route, on a
+  placed database; its detailed route has not yet run. At F5's global route, repair left A's
+  hold at -39.7 ps on a scan path (`RSZ-0064`).
+- Detailed routing of revision A had not ended after 3 h 25 min on 14 threads in run F5 (26,207
+  violations after the first pass, 11 from the sixth on), which kept the run from reaching
+  sign-off. M2 and M3 are 55% and 53% used at global route.
+- `rtl`: the check pairs registers by name and did not pair the survivor of a merge
+  (`stage_current[0]` into `stage_lookup[0]`), although its help states that merged registers are
+  handled. The RTL now has no such pair; 29 of 28,046 compare points rest on random cycles.
 - Hold repair adds about 5,000 buffers after the tree, mostly on scan paths whose neighbours hang
   on different leaves or clock gates.
 - Mutant survivors: one of the 30 (region steering's context flag after reset, which can never
