@@ -7,9 +7,12 @@ and started revision A's detailed route. The ECO scripts of commit 8bfbec8
 were taken into the worktree while A was in detailed routing, since only
 ``make eco`` reads them. The command was then stopped, so that revision B's
 detailed route would not start beside A's ECO and sign-off, and A's later
-steps were left to run by hand. A's detailed route had not ended after 3 h 25 min,
-when this record was written, so the run reached neither the ECO nor
-sign-off of either level. Its detailed route ran beside a CI check of the checkout and
+steps were left to run by hand. A's detailed route ended clean after 3 h 33 min. Its final report and
+GDS (``make finish``) were then made by hand, and the whole ``signoff run``
+of that database, before the ECO, ran from the main checkout with the frozen
+RTL and ``--record``, beside the ECO. The ECO's own detailed route had not
+ended when the run was stopped, so its result has no sign-off, and revision
+B was not routed. Its detailed route ran beside a CI check of the checkout and
 the mutant proofs, so its time is not a clean figure.
 
 The RTL of the run is that of run F4. The RTL comparison and the RTL change
@@ -194,15 +197,156 @@ next two passes took about an hour each, on 25 GB:
    * - 3
      - 98
      - 574,808
-   * - 4 to 8
-     - 19, 13, 11, 11, 11
+   * - 4 to 7
+     - 19, 13, 11, 11
+     - 574,819
+   * - 8
+     - 0
      - 574,819
 
-From the sixth pass on each pass took about 7 minutes and left 11
-violations, and the router goes on to its 64th pass unless they clear. M2 and
-M3 carry 55% and 53% of their capacity at global route, against under 30%
-above M4. The congestion adjustment on M2 and M3, which the flow leaves at the
-platform's 0.25, and the router's end pass are the next things to look at.
+The route ended clean after 3 h 33 min (1,101% CPU, 27.6 GB peak), with no
+antenna violation. The last violations were M3 spacing to the supply
+stripes, for example:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VDD net:staging_buffer/_00929_
+       bbox = (147.4170, 51.0130) - (147.4200, 51.0470) on Layer M3
+
+M2 and M3 carry 55% and 53% of their capacity at global route, against under
+30% above M4. The congestion adjustment on M2 and M3, which the flow leaves at
+the platform's 0.25, is the next thing to look at for the router's time.
+
+Routed database and ECO of revision A
+-------------------------------------
+
+``make finish`` wrote the final report, SPEF and GDS of the routed database.
+The ECO (``make eco``) then read that SPEF at each corner in the flow's STA:
+
+.. code-block:: text
+
+   [INFO FLW-0080] routed database: setup WNS -56.0 ps, hold WNS -57.6 ps
+   [INFO FLW-0080] hold round 4, 0 cells to a slower flavour: setup WNS -56.0 ps, hold WNS -49.4 ps
+   [INFO FLW-0080] setup round 8, 0 cells to a faster flavour: setup WNS -6.9 ps, hold WNS -49.4 ps
+   [INFO FLW-0081] 168 cells to a slower and 167 to a faster flavour, SLVT 9377 of 58610 logic cells
+   [INFO FLW-0082] hold round 1, 11 delay cells: setup WNS -6.9 ps, hold WNS -9.1 ps
+   [INFO FLW-0082] hold round 2, 1 delay cells: setup WNS -6.9 ps, hold WNS 10.0 ps
+
+Setup fell by 61 ps from the estimate at global route (+5.0 ps) to the
+extracted layout (-56.0 ps), as in run F4. The Vt swaps took it to -6.9 ps.
+The twelve delay cells were placed within 0.5 um of their pins, and the
+other cells did not move. Their slack after insertion is timed without
+parasitics on the new nets. The detailed route of their 24 nets then ran a
+whole pass over the die, 20% of it after 15 minutes on 6 threads, and had not
+ended when the run was stopped.
+
+The project's clock report on the routed database, with its SPEF at SS:
+
+.. list-table:: Clock tree of revision A, routed, extracted, SS, run F5
+   :header-rows: 1
+
+   * - figure
+     - at global route, placement parasitics
+     - routed, extracted
+   * - core clock insertion delay, late (ps)
+     - 379.6 to 487.4
+     - 375.1 to 571.9
+   * - port registers, skew, largest offset from the mean (ps)
+     - 33.2, 20.1
+     - 150.6, 107.8
+   * - SRAM clock pins, skew (ps)
+     - 17.8
+     - 52.1
+   * - worst register clock slew (ps)
+     - 39.7
+     - 168.8
+
+The extracted tree is far worse than its estimate. The worst clock pin,
+``tag_compare/hit[10]``, hangs on ``clknet_leaf_57_net10801_regs``, a
+``BUFx12`` at x 112.8 um with 15 loads from x 107.6 to 137.9 um. The
+SRAM clock buffers of two ways are hung on that leaf after the tree
+(``FLW-0052``: 24.3 and 30.3 um from it), which stretches it past the 25 um
+of a register cluster. Of its 136 um of wire, 103 um are on M2 and M3, though
+global routing puts clock nets on M4 and above. The router's use of M2 and M3
+for clock nets, and the SRAM clock buffers on register leaves, are the causes
+to mend next.
+
+The scan shift simulation (``make scan-shift``) of the routed netlist before
+the ECO passed all eight chains, and the four-state reset simulation passed
+with no control output unknown:
+
+.. code-block:: text
+
+   chain 7  pclk  flops 86  shift cycles 86  inversion even  checked 1313  mismatches 0  unknown 0  PASS
+   SCAN SHIFT PASS
+   RESET SIM PASS
+
+.. image:: images/f5_reva_route.png
+   :alt: Revision A after routing, run F5, M8 and M9 hidden
+
+Sign-off of revision A
+----------------------
+
+The whole ``signoff run`` of A's routed database before the ECO ends
+``SIGNOFF OPEN``: 25 checks pass, ``slack``, ``clocks`` and ``electrical``
+are open and stand in ``signoff/pending``, and ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` do not apply. Its figures
+are in ``signoff.csv`` and its lines in ``f5_signoff_reva.txt``.
+
+.. list-table:: ``signoff run``, whole, revision A, run F5 before the ECO, against run F4 after its ECO
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - check
+     - run F5
+     - run F4
+   * - slack, setup
+     - func SS -56.0 ps, 20 endpoints, TNS -0.205 ns, from
+       ``tag_compare/hit_fields[114]`` to ``staging_buffer/bank_empty[1]``
+     - -30.6 ps, 2 endpoints
+   * - slack, hold
+     - FF -57.6 ps (45 endpoints), TT -48.1 ps (5), SS -24.7 ps (3), from
+       ``read_data[44]`` of ``channels[0].ways[0]`` to the scan input of
+       ``read_data[61]`` of ``channels[1].ways[0]``; the same in shift
+     - FF -29.7 ps, TT -19.0 ps, 1 endpoint
+   * - clocks
+     - slew at TT 162 ps at ``tag_compare/hit[10]``, 5 of 8,990 pins over;
+       port-register skew 104 ps at SS, 82.6 ps at TT, 69.4 ps at FF, on
+       ``read_data[53]`` of ``channels[2].ways[3]``, 1 of 634
+     - slew 312 ps, 75 pins over; skew passes
+   * - electrical
+     - slew over 320 ps on 28 pins at SS, worst 411 ps at
+       ``array_scheduler/_1400_/A``
+     - 13 pins, worst 412 ps
+   * - rtl
+     - pass, 29 of 28,046 compare points on random cycles
+     - 378 registers differ, 49 undecided
+   * - ir
+     - VSS 2.30%, VDD 1.46%
+     - VSS 2.31%, VDD 1.47%
+   * - routing, drc, lvs
+     - 0 of 59,201 nets open, 0 violations; DRC deck on 55 of 273 windows,
+       0 judged markers; LVS clean
+     - the same
+   * - power, TT, bench run ``workload``
+     - 70.3 mW (estimate)
+     - 71.5 mW
+   * - mutants, coverage
+     - 29 of 30 and 15 of 20 killed (1 and 2 proved equivalent); 100% lines,
+       99.6% branches
+     - 29 of 30, 16 of 20
+   * - cells, wire
+     - 8,940.7 um² of cells, 574,821 um of wire
+     - 9,003.8 um², 585,134 um
+
+The figures of the flow's STA on the routed database (setup -56.0 ps, hold
+-57.6 ps) equal sign-off's. Own checks on the same database: scan shift and
+four-state reset pass (above), and ``scripts/check_floorplan.py`` passes
+every check of revision A, with an SLVT share of 15.9% and no routed wire in
+the M7 reservation. Beside it, revision B's global-route database fails the
+supply check on cells that repair added at global route, which the flow connects
+to the supplies only in the final report (``global_connect`` there).
 
 The RTL comparison
 ------------------
@@ -269,8 +413,10 @@ On the same RTL the other proofs passed in 689 s on two threads.
 Not checked
 -----------
 
-Neither level reached the ECO, the final report, GDS or a sign-off run, so
-run F5 gives no extracted timing, clock slew, signal slew, DRC, LVS, drop or
-power, and the figures of run F4 stand for both levels. The delay-cell stage
-of ``make eco`` has not run on a routed database. Revision B's detailed route
-did not start. The clock figures above rest on placement parasitics.
+The ECO's result of revision A has no final report, GDS or sign-off, since
+its detailed route had not ended. The views were not written. Revision B's
+detailed route did not start, so run F4's figures stand for B. The
+sign-off ran from the main checkout, whose ECO scripts and RTL differ from
+the run's worktree; the RTL comparison shows the netlist equal to the
+frozen RTL. The supply check of B at global route is not a finding on a
+routed layout.

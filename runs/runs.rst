@@ -153,13 +153,13 @@ record.
      - f4_second_full_pass.rst
    * - F5
      - revision A
-     - global route (repair estimate); detailed route not ended
-     - +5.0
+     - GDS, whole sign-off before the ECO
+     - -56.0
+     - -0.205
+     - -57.6 ps at FF, 45 endpoints
      - 0
-     - -39.7 ps at FF, estimate
-     - 0
-     - not run
-     - 8,242 placed
+     - 0, LVS clean
+     - 8,940.7 routed
      - f5_third_full_pass.rst
    * - F5
      - revision B

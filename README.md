@@ -16,39 +16,37 @@ logic.
 
 ## Targets and results
 
-The design is **not signed off**. Run F4 rebuilt both levels from the checkout through routing,
-the Vt-swap ECO and GDS, and ran the whole `signoff run` of each. Both end `SIGNOFF OPEN`: every
-check passes except `slack`, `clocks`, `electrical` and `rtl`. The `rtl` miss was the check's
-pairing of a register that synthesis merges, which the RTL no longer holds, and the check now
-passes on run F5's netlist; `slack`, `clocks` and `electrical` stand in `signoff/pending` with
-their figures. Run F5, the first `make signoff` as one command, builds the clock tree anew (a
-buffer at each clock port, register clusters of at most 25 um, leaf buffers moved to their
-registers), and reached revision A's detailed route but no sign-off in the time of its session
-(record `runs/f5_third_full_pass.rst`). Figures are from run F4 (record
-`runs/f4_second_full_pass.rst`) unless another run is named.
+The design is **not signed off**. Run F5, the first `make signoff` as one command, builds the
+clock tree anew (a buffer at each clock port, register clusters of at most 25 um, leaf buffers
+moved to their registers). It took revision A through routing and GDS, and the whole `signoff
+run` of A's routed database, before the ECO, from the checkout with the frozen RTL, ends
+`SIGNOFF OPEN` with 25 checks passed and `slack`, `clocks` and `electrical` open; they stand in
+`signoff/pending` with their figures. `rtl`, open in run F4, passes. Revision B was not routed in
+F5, and its figures are run F4's, which ended `SIGNOFF OPEN` with the same three checks and
+`rtl` open. Records: `runs/f5_third_full_pass.rst` and `runs/f4_second_full_pass.rst`.
 
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
 
-| target (the specification's) | limit | revision A | revision B |
+| target (the specification's) | limit | revision A (run F5, before the ECO) | revision B (run F4) |
 |---|---|---|---|
-| core clock, setup, SS, extracted | 1,072 ps | -30.6 ps, 2 endpoints | -46.6 ps, 12 endpoints |
-| hold, every corner, 8 ps uncertainty | no violation | -29.7 ps at FF, 1 scan endpoint | -1.3 ps at FF, 2 endpoints |
-| clock slew at the register clock pins, TT | 60 ps | 312 ps, 75 pins over | 151 ps, 106 pins over |
-| port-register skew | within 53.6 ps of the mean | passes | passes |
-| signal slew | 320 ps | 412 ps, 13 pins over | 778 ps, 57 pins over |
+| core clock, setup, SS, extracted | 1,072 ps | -56.0 ps, 20 endpoints | -46.6 ps, 12 endpoints |
+| hold, every corner, 8 ps uncertainty | no violation | -57.6 ps at FF (45 endpoints), -48.1 ps at TT, -24.7 ps at SS | -1.3 ps at FF, 2 endpoints |
+| clock slew at the register clock pins, TT | 60 ps | 162 ps, 5 pins over | 151 ps, 106 pins over |
+| port-register skew | within 53.6 ps of the mean | 104 ps at SS, 1 of 634 registers | passes |
+| signal slew | 320 ps | 411 ps, 28 pins over at SS | 778 ps, 57 pins over |
 | request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
 | 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
-| size | about 50,000 cells | 50,737 synthesized, 58,722 placed | 58,345 placed |
-| SLVT share | at most 25% of cells | 16.0% | 16.2% |
+| size | about 50,000 cells | 50,737 synthesized, 58,610 routed | 58,345 placed |
+| SLVT share | at most 25% of cells | 15.9% | 16.2% |
 | utilization | 50% (A), about 55% (B) | 50.4% after placement | 54.6% after placement |
 | outline | about 1.6:1, long edge north | 201.582 x 126.360 um | 191.484 x 126.360 um, pins at A's places |
-| static IR drop per rail | 3% | VSS 2.31%, VDD 1.47% | VSS 2.31%, VDD 1.47% |
+| static IR drop per rail | 3% | VSS 2.30%, VDD 1.46% | VSS 2.31%, VDD 1.47% |
 | DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | antennas | clean | `check_antennas` 0; the sign-off command has no ASAP7 antenna rules | the same |
-| power, TT, bench run `workload` | | 71.5 mW, of which SRAMs 61.7 mW (estimate) | 71.4 mW, of which SRAMs 61.7 mW (estimate) |
+| power, TT, bench run `workload` | | 70.3 mW (estimate, SRAMs by their Liberty) | 71.4 mW, of which SRAMs 61.7 mW (estimate) |
 | coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | |
-| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | |
+| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | |
 
 ## Tools
 
@@ -76,10 +74,9 @@ a step and ends with `ci: N passed, N failed`.
 rebuilds both levels from the checkout to GDS, with the ECO on the routed database (`make eco`:
 Vt swaps, then delay cells for the hold misses left) and the views, runs the whole `signoff run`
 of each level, and then the project's own checks on the final databases and netlists. It runs
-outside CI. In run F5, on 14 threads, synthesis and both global routes took 1 h 5 min, and
-revision A's detailed route had not ended after 3 h 25 min (11 violations left from its sixth
-pass on), so the run reached neither the ECO nor sign-off, and revision B's detailed route did
-not start. `make help` lists the targets for single stages and checks, each for
+outside CI. In run F5, on 14 threads, synthesis and both global routes took 1 h 5 min and
+revision A's detailed route 3 h 33 min. The command was then stopped, and A's final report,
+sign-off and own checks ran by hand; revision B's detailed route did not start. `make help` lists the targets for single stages and checks, each for
 `REV=a` or `REV=b`.
 
 ## Own checks
@@ -116,40 +113,38 @@ apply.
 
 ## Open
 
-- Setup at SS misses by 30.6 ps in A and 46.6 ps in B. Setup fell 70 to 90 ps from the estimate
-  at global route to the extracted layout on both levels, and the worst paths start on the tag
-  compare's gated clock, whose leaf buffer now stands at the end of a long wire.
-- Clock slew at TT reaches 312 ps in A and 151 ps in B against 60 ps (run F4). The tree's sink
-  clusters crossed the SRAMs, and leaf buffers that drove the tree builder's dummy loads were not
-  moved to their registers. Run F5 limits the clusters to 25 um and moves those leaves too; at
-  global route, with placement parasitics at SS, its worst register clock slew is 39.7 ps (A)
-  and 53.0 ps (B). Not yet extracted or signed off.
-- Port-register skew in revision B at F5's global route, placement parasitics at SS: the port
-  registers arrive within 60.6 ps of their mean, over the 53.6 ps limit (A: 20.1 ps). Run F4's B
-  passed at sign-off (49.9 ps).
-- Signal slew at SS: 13 pins in A and 57 in B over 320 ps; the worst net in B is a 44.6 fF net from
-  a `BUFx5` in channel 2 to 37 tag-compare loads, which repair at global route saw under the limit.
-- Hold: one scan path in A misses by 29.7 ps at FF, and two paths in B by 1.3 ps (run F4); the
-  Vt-swap ECO found no swap left on them. `make eco` now adds delay cells in front of the pins that
-  still miss hold and routes their nets again. It was tried only up to the detailed route, on a
-  placed database; its detailed route has not yet run. At F5's global route, repair left A's
-  hold at -39.7 ps on a scan path (`RSZ-0064`).
-- Detailed routing of revision A had not ended after 3 h 25 min on 14 threads in run F5 (26,207
-  violations after the first pass, 11 from the sixth on), which kept the run from reaching
-  sign-off. M2 and M3 are 55% and 53% used at global route.
+- Setup at SS misses by 56.0 ps in A (run F5, before the ECO) and 46.6 ps in B (run F4). Setup
+  fell 61 ps from the estimate at global route to the extracted layout in F5, and 70 to 90 ps in
+  F4. The worst paths run from the tag compare's hit fields to the staging buffer. The estimate
+  has no via resistance and 8.5% less capacitance than the extraction (fit on F4).
+- Clock slew at TT: 162 ps on 5 pins in A (run F5), down from 312 ps on 75 pins in F4, and 151 ps
+  on 106 pins in B (run F4), against 60 ps. The worst leaf of F5 also carries two SRAM clock
+  buffers up to 30 um away, and 103 of its 136 um of wire are on M2 and M3.
+- Port-register skew: one register of A (`read_data[53]` of `channels[2].ways[3]`) arrives 104 ps
+  from the mean at SS in run F5, against 53.6 ps. At F5's global route, revision B's port
+  registers reached 60.6 ps with placement parasitics.
+- Signal slew at SS: 28 pins in A (run F5) and 57 in B (run F4) over 320 ps; the worst net in B is
+  a 44.6 fF net from a `BUFx5` in channel 2 to 37 tag-compare loads, which repair at global route
+  saw under the limit.
+- Hold: A misses by 57.6 ps at FF on 45 endpoints before the ECO (run F5), B by 1.3 ps (run F4).
+  On F5's routed database of A the ECO's Vt swaps took setup from -56.0 to -6.9 ps, and 12 delay
+  cells took hold from -49.4 to +10.0 ps in the flow's STA; the detailed route of their nets had
+  not ended when the run was stopped, so the ECO's result has no sign-off yet.
+- Detailed routing of revision A took 3 h 33 min on 14 threads in run F5 (26,207 violations after
+  the first pass, 0 after the ninth). M2 and M3 are 55% and 53% used at global route.
 - `rtl`: the check pairs registers by name and did not pair the survivor of a merge
   (`stage_current[0]` into `stage_lookup[0]`), although its help states that merged registers are
   handled. The RTL now has no such pair; 29 of 28,046 compare points rest on random cycles.
 - Hold repair adds about 5,000 buffers after the tree, mostly on scan paths whose neighbours hang
   on different leaves or clock gates.
-- Mutant survivors: one of the 30 (region steering's context flag after reset, which can never
-  act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
+- Mutant survivors (run F4's RTL): one of the 30 (region steering's context flag after reset,
+  which can never act) and four of the 20 control mutants (region steering context, the ARRAY_INDEX case match,
   `read_done` after a write, a staging clock-gate reset term). `make mutant-proofs` proves of each
   that the outputs of its modules are unchanged, or change only in cycles in which nothing reads
   them; the step from there to the ports is taken by reading the RTL (`runs/own_checks.rst`). On the
   RTL of the current-read flags' change the check draws two more control survivors, 90 and 93 (an
-  installed-tag filter entry's clock gate not opened in reset), and scores 70% of 20, exactly the
-  limit. Their proof is written but its induction has not been seen to end, so they are not proved. The
+  installed-tag filter entry's clock gate not opened in reset), and scored 70% of 20, exactly the
+  limit, in one run; in run F5's sign-off it scored 75%, with 93 proved equivalent by the check. Their proof is written but its induction has not been seen to end, so they are not proved. The
   bench does not wrap a counter (about 4.3e9 events), and its victim walk stores only ones in the
   filter address.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
