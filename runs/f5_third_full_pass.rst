@@ -7,13 +7,13 @@ and started revision A's detailed route. The ECO scripts of commit 8bfbec8
 were taken into the worktree while A was in detailed routing, since only
 ``make eco`` reads them. The command was then stopped, so that revision B's
 detailed route would not start beside A's ECO and sign-off, and A's later
-steps were left to run by hand. A's detailed route ended clean after 3 h 33 min. Its final report and
-GDS (``make finish``) were then made by hand, and the whole ``signoff run``
-of that database, before the ECO, ran from the main checkout with the frozen
-RTL and ``--record``, beside the ECO. The ECO's own detailed route had not
-ended when the run was stopped, so its result has no sign-off, and revision
-B was not routed. Its detailed route ran beside a CI check of the checkout and
-the mutant proofs, so its time is not a clean figure.
+steps ran by hand. A's detailed route ended clean after 3 h 33 min, beside a
+CI check of the checkout and the mutant proofs, so its time is not a clean
+figure. Its final report and GDS (``make finish``) followed, and the whole
+``signoff run`` of that database, before the ECO, ran from the main checkout
+with the frozen RTL and ``--record``, beside the ECO. The ECO's own detailed
+route had not ended when the run was stopped, so its result has no sign-off,
+and revision B was not routed.
 
 The RTL of the run is that of run F4. The RTL comparison and the RTL change
 that it led to are described below.
