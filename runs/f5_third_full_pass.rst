@@ -406,8 +406,8 @@ Each leaves one entry of the installed-tag filter unloaded in reset. An entry
 is read only while its valid bit is set, and that bit is cleared in reset and
 set only by a write that loads the entry, so neither can change a port, by
 reading of the RTL. Their proof (``filter.sby``) is written and its negative
-variant fails as it must, but its induction step was still undecided after
-26 minutes, so ``make mutant-proofs`` fails on it and the two are not proved.
+variant fails as it must, but its induction step was still undecided at
+the script's time-out of 3,600 s, so ``make mutant-proofs`` fails on it and the two are not proved.
 On the same RTL the other proofs passed in 689 s on two threads.
 
 Not checked

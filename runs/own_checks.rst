@@ -246,7 +246,9 @@ survivors are not proved. Run beside the routing on one thread each, its
 k-induction (yices, depth 4) passed the base case in 6 s and was still
 undecided in the induction step after 26 minutes, and ABC's PDR on the same
 check had proved 2 of its 10 assertions after 11 minutes; both were stopped
-there. With ``held`` and ``probe_match`` also compared in the same step as
+there. A run of ``scripts/mutant_proofs.sh filter`` beside the routing then
+ended the proof at its 3,600 s time-out and failed, while its negative
+variant failed on ``same_address_once_valid`` as it must (8 s). With ``held`` and ``probe_match`` also compared in the same step as
 the state, the induction step was undecided after 11 minutes. With the matches, the slot hits and the outputs compared in the same
 step as the state, the induction step was undecided after 10 minutes at the
 full depth, after 3 minutes at 24 entries, and passed in 29 s at 8 entries
