@@ -90,7 +90,7 @@ endif
 # ORFS follows its own inputs only, so a change to a hook script clears the stages after it.
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/floorplan.toml flow/pins.tcl flow/floorplan_post.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/common.mk flow/rev$(REV).mk
-PLACE_SCRIPTS := flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_post.tcl
+PLACE_SCRIPTS := flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/parasitics.tcl \
 	constraints/flow.sdc
 GRT_SCRIPTS := flow/grt_pre.tcl
@@ -157,7 +157,8 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl flow/hold_eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl flow/hold_eco.tcl flow/eco_edits.tcl \
+		flow/port_buffers.tcl flow/scan_procs.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_swap_in.odb

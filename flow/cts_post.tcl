@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/scan_procs.tcl
 
 # clock port that a tree net descends from through buffers alone, none for a gated net
 proc clock_root {net} {
@@ -93,14 +94,7 @@ detailed_placement
 
 # leaf buffers of the register tree that clock flops, by clock port
 set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
+foreach output [clock_buffer_outputs $block] {
   set registers 0
   foreach load [[$output getNet] getITerms] {
     if {[$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {

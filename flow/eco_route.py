@@ -3,6 +3,9 @@ import sys
 import odb
 
 
+END_ITERATION = 10
+
+
 def fail(message):
     print(f"eco_route: {message}", flush=True)
     sys.exit(1)
@@ -220,8 +223,11 @@ def main():
 
     in_odb, nets_file, out_odb, drc_report = sys.argv[1:5]
     margin_um = float(sys.argv[5])
+    threads = int(sys.argv[6])
     tech = Tech()
     design = Design(tech)
+    # the session's -threads flag does not reach the router in a Python session
+    design.evalTclString(f"set_thread_count {threads}")
     design.readDb(in_odb)
     block = design.getBlock()
     units = block.getDbUnitsPerMicron()
@@ -236,7 +242,10 @@ def main():
     print(f"eco_route: {len(touched)} nets in {len(windows)} windows, {removed} cells removed, "
           f"{held} nets held as fixed wires", flush=True)
 
-    if design.evalTclString(f"catch {{detailed_route -output_drc {drc_report} -verbose 1}}") != "0":
+    # Violations against held wires, which the router may not move, never clear, so the route
+    # stops early and the calling session routes those nets as well.
+    if design.evalTclString(f"catch {{detailed_route -output_drc {drc_report} -verbose 1 "
+                            f"-droute_end_iter {END_ITERATION}}}") != "0":
         fail("detailed_route stopped")
     odb.write_db(block.getDb(), out_odb)
 

@@ -5,6 +5,8 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_swap_in.spef
 }
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/flow.sdc
 
 proc report_slack {when} {
   utl::info FLW 82 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $when \
@@ -12,23 +14,7 @@ proc report_slack {when} {
 }
 report_slack "after the Vt swaps"
 
-# Hold misses that the swaps left get delay cells in front of the failing register pin, one a
-# round, on routed wires. A delay cell goes in only where the pin's setup slack stays above the
-# margin by more than the cell's slow-corner delay. Slacks are in ps.
-set delay_cell HB4xp67_ASAP7_75t_R
-set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + 90}]
-set hold_target $::env(HOLD_SLACK_MARGIN)
 set block [ord::get_db_block]
-
-set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 \
-  -endpoint_path_count 1]
-if {[llength $ends] == 0} {
-  utl::info FLW 83 "no hold slack under $hold_target ps, no delay cells"
-  close [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
 
 # The fillers come out for the new cells, and the incremental global route records every net
 # that the edits touch.
@@ -40,9 +26,19 @@ foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [$inst getPlacementStatus]
 }
 
+set rerouted {}
+set movable {}
+source $::env(FLOW_DIR)/eco_edits.tcl
+report_slack "after the edits"
+
+# Hold misses that the swaps left get delay cells in front of the failing register pin, one a
+# round, on routed wires. A delay cell goes in only where the pin's setup slack stays above the
+# margin by more than the cell's slow-corner delay. Slacks are in ps.
+set delay_cell HB4xp67_ASAP7_75t_R
+set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + 90}]
+set hold_target $::env(HOLD_SLACK_MARGIN)
 set added 0
 set skipped {}
-set rerouted {}
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 \
     -endpoint_path_count 1]
@@ -82,7 +78,8 @@ dict for {pin_name setup} $skipped {
 
 # Only the new cells may move: the others are locked around the legalization.
 foreach inst [$block getInsts] {
-  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $old_insts [$inst getName]] && ![dict exists $movable [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -97,7 +94,7 @@ check_placement
 
 # The nets that lost a pin are routed again from scratch, the new nets for the first time.
 foreach inst [$block getInsts] {
-  if {![dict exists $old_insts [$inst getName]]} {
+  if {![dict exists $old_insts [$inst getName]] || [dict exists $movable [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -105,6 +102,16 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+if {[dict size $rerouted] == 0} {
+  utl::info FLW 83 "no edits and no delay cells, nothing routed again"
+  global_route -end_incremental
+  close [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
 }
 foreach name [dict keys $rerouted] {
   set wire [[$block findNet $name] getWire]
@@ -124,6 +131,20 @@ set route_log $::env(LOG_DIR)/6_0_eco_route.log
 set drc_report $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt
 # window margin around each changed net's guides and pins, um
 set window_margin 5
+
+# nets added to the route after a failed attempt get new guides
+proc route_again {names} {
+  global block rerouted
+  global_route -start_incremental
+  foreach name $names {
+    dict set rerouted $name 1
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 for {set attempt 1} {1} {incr attempt} {
   set stream [open $route_nets w]
   puts $stream [join [lsort [dict keys $rerouted]] \n]
@@ -132,12 +153,34 @@ for {set attempt 1} {1} {incr attempt} {
   file delete -force $route_out $drc_report
   set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     -python $::env(FLOW_DIR)/eco_route.py $route_in $route_nets $route_out $drc_report $window_margin \
+    $::env(NUM_CORES) \
     >& $route_log}]
   set stream [open $route_log]
   set route_text [read $stream]
   close $stream
   if {!$failed && [file exists $route_out]} {
     break
+  }
+  # A violation against a held net's wires is cleared by routing that net again as well.
+  if {$attempt < 3 && [file exists $drc_report]} {
+    set stream [open $drc_report]
+    set report [read $stream]
+    close $stream
+    set added_nets {}
+    foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $report] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $name]
+            && [lsearch -exact $added_nets $name] < 0} {
+          lappend added_nets $name
+        }
+      }
+    }
+    if {[llength $added_nets] > 0} {
+      utl::warn FLW 100 "[llength $added_nets] held nets in routing violations are routed again: $added_nets"
+      route_again $added_nets
+      continue
+    }
   }
   # A pin without an access point (DRT-1231) on a net outside the list stops the router, so that
   # net is routed again as well.
@@ -147,10 +190,7 @@ for {set attempt 1} {1} {incr attempt} {
         && ![dict exists $rerouted [[$iterm getNet] getName]]} {
       set net [$iterm getNet]
       utl::warn FLW 87 "$pin_name has no access point, [$net getName] is routed again"
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      route_again [list [$net getName]]
       continue
     }
   }

@@ -8,30 +8,6 @@ set ::branch_penalty [ord::microns_to_dbu 15.0]
 
 source $::env(FLOW_DIR)/scan_procs.tcl
 
-# chain element that feeds a net, through the buffers that repair put on the way
-proc scan_source {net buffers_name} {
-  upvar $buffers_name buffers
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DLL* $master] ||
-        [string match scan_in_buffer_* [$inst getName]]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    lappend buffers $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
