@@ -91,8 +91,8 @@ endif
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/floorplan.toml flow/pins.tcl flow/floorplan_post.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/common.mk flow/rev$(REV).mk
 PLACE_SCRIPTS := flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_post.tcl
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/parasitics.tcl \
-	constraints/flow.sdc
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/scan_procs.tcl flow/scan_reorder.tcl \
+	flow/parasitics.tcl constraints/flow.sdc
 GRT_SCRIPTS := flow/grt_pre.tcl
 FINISH_SCRIPTS := flow/final_pre.tcl
 

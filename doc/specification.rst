@@ -786,6 +786,17 @@ net, 180 um long, to the roots of the register and clock-gate trees. Register
 clusters of the tree are at most 25 um across, so that no leaf reaches across
 an SRAM column.
 
+The tree builder gives the clock gates a tree of their own, in clusters at
+most 20 um across, and balances them against the registers with delay buffers
+on its own estimate. Once the leaf buffers and the SRAM clock buffers are in
+place, the gated subtrees are balanced again on the measured arrivals at SS.
+The ungated registers are lifted by a delay chain at the root of their tree to
+within 10 ps of the latest gated subtree, and each other gate gets delay cells
+ahead of its clock pin. One trim then gives each gate still more than 5 ps off
+the drive (``ICGx1`` to ``ICGx5``) and the chain that bring its registers
+nearest the ungated registers' mean. A weaker drive is taken only while the
+gate's output slew at SS stays within 80 ps or its present value.
+
 
 Size
 ====

@@ -172,6 +172,9 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# gated subtrees at the ungated registers' arrival
+source $::env(FLOW_DIR)/cts_gates.tcl
+
 # scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_reorder.tcl
 

@@ -38,3 +38,10 @@ foreach clock [all_clocks] {
   }
 }
 detailed_placement
+
+# macro tree clusters of clock gates at most 20 um across
+# The tree builder puts the clock gates on its macro tree, in clusters of four up to 84 um across by
+# default, where gates far apart share a leaf. On run F6's placed database of revision A, 20 um
+# brought the gated subtrees from 65 ps before to 69 ps after the registers' mean arrival to 48 ps
+# before and 35 ps after it, at SS with placement parasitics.
+set_cts_config -macro_clustering_max_diameter 20
