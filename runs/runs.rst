@@ -201,6 +201,26 @@ record.
      - not run
      - 8,255 placed
      - f6_fourth_full_pass.rst
+   * - F6 gates
+     - revision A
+     - global route from F6's placed database, tree stage with the gate balance (repair estimate)
+     - +20.4
+     - 0
+     - +10.0 ps, estimate
+     - 0
+     - not run
+     - 8,270 placed
+     - f6_gate_balance.rst
+   * - F6 gates
+     - revision B
+     - global route from F6's placed database, tree stage with the gate balance (repair estimate)
+     - +19.9
+     - 0
+     - +10.1 ps, estimate
+     - 0
+     - not run
+     - 8,255 placed
+     - f6_gate_balance.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -34,7 +34,9 @@ cells for hold after the tree and the scan chains ordered by clock leaf, and sta
 routes. Revision B ended global route with setup at +20.1 ps and hold at +10.1 ps (estimates), and
 revision A at -58.5 ps of setup, held there by the skew between its gated and ungated clock
 subtrees. Neither level reached sign-off in F6, so the table below still gives runs F5 and F4.
-Record: `runs/f6_fourth_full_pass.rst`.
+Record: `runs/f6_fourth_full_pass.rst`. On F6's placed databases, the tree stage with clock-gate
+clusters of 20 um and a balance of the gated subtrees by delay cells and gate drives took revision
+A's repair at global route to +20.4 ps and left B's at +19.9 ps (`runs/f6_gate_balance.rst`).
 
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
@@ -146,7 +148,9 @@ apply.
   revision A's repair at global route ended at -58.5 ps: the registers behind its clock gates
   arrived from 62 ps before to 73 ps after the mean at the tree stage, and the worst path's launch
   and capture clocks stood 126 ps apart. Re-hanging the gates on other tree nets by arrival did
-  not converge (`runs/f6_fourth_full_pass.rst`); the gated subtrees need balancing.
+  not converge (`runs/f6_fourth_full_pass.rst`). The tree stage now balances the gated subtrees
+  with delay cells and gate drives, which brought them within 16.6 ps before and 21.9 ps after
+  the mean in A and the repair to +20.4 ps, at global route only (`runs/f6_gate_balance.rst`).
 - Clock slew at TT: 162 ps on 5 pins in A (run F5), down from 312 ps on 75 pins in F4, and 151 ps
   on 106 pins in B (run F4), against 60 ps. The worst leaf of F5 also carries two SRAM clock
   buffers up to 30 um away, and 103 of its 136 um of wire are on M2 and M3.
@@ -172,8 +176,9 @@ apply.
   handled. The RTL now has no such pair; 29 of 28,046 compare points rest on random cycles.
 - Hold repair after the tree added 5,107 buffers in run F5, mostly on scan paths between
   neighbours on different leaves or clock gates. With the chains ordered by clock leaf and the HB
-  delay cells freed, run F6 added 1,667 delay cells in A and 4,268 in B at a margin of 20 ps. Why
-  B needs so many more was not looked into.
+  delay cells freed, F6's tree-stage databases hold 4,496 `HB4xp67` in A and 4,712 in B at a
+  margin of 20 ps; the resizer's count line had read 1,667 and 4,268, since it counts only part
+  of a repair in several passes (`runs/f6_gate_balance.rst`).
 - The timing models read the clock-to-output of `vic_ready` 13.9 ps and of `res_ready` 3.3 ps
   earlier than the block at SS (run F5), because their port buffers stood 31 and 8.6 um from the
   pins. The placement hook now moves port buffers to their pins; no run has used it yet. The shift
