@@ -7,10 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard-cell grid: M1 and M2 rails, M5 and M6 straps
+# Each M5 strap takes a via stack from every M2 rail of its net, which blocks M3 and M4 beside it.
+# After the second pass of run F6's detailed route of revision B, 316 of the 556 M3 violations
+# touched a supply net, so the M5 pairs stand 10.8 um apart instead of 5.4 um. The rails' own
+# drop between stacks 10.8 um apart is under 0.1% of the supply by hand estimate.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps only between the reserved stripes, so that M6 reaches M8 outside them
