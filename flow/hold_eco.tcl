@@ -177,7 +177,7 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     if {[llength $added_nets] > 0} {
-      utl::warn FLW 107 "[llength $added_nets] held nets in routing violations are routed again: $added_nets"
+      utl::warn FLW 108 "[llength $added_nets] held nets in routing violations are routed again: $added_nets"
       route_again $added_nets
       continue
     }
