@@ -212,7 +212,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   # back from the port through its buffers to the last register
+  # The link is the input of the buffer nearest the register whose output reaches the port alone.
+  # Repair can share a buffer between the port and functional loads, and moving its input in run
+  # F5's ECO changed the next state of 271 registers.
   set link ""
+  set exclusive 1
   set net [$bterm getNet]
   set last ""
   for {set depth 0} {$depth < 16 && $last eq ""} {incr depth} {
@@ -225,8 +229,19 @@ foreach bterm [$block getBTerms] {
     if {[string match SDF* $master]} {
       set last $inst
     } elseif {[string match BUF* $master] || [string match HB* $master]} {
-      set link [$inst findITerm A]
-      set net [$link getNet]
+      if {$exclusive} {
+        set link [$inst findITerm A]
+      }
+      set net [[$inst findITerm A] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 1 || [llength [$net getBTerms]] > 0} {
+        set exclusive 0
+      }
     } else {
       break
     }
