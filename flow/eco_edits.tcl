@@ -197,8 +197,11 @@ foreach entry $far_pins {
 # read-data register behind an SRAM read-clock gate, 104 ps after the mean arrival against the
 # 53.6 ps limit. Such a chain ends instead on one of its own rising-edge registers near the mean,
 # taken out of its place in the chain.
-set end_bound 20.0
+set end_bound 35.0
 set end_window 8.0
+# A chain end far from its port path leaves a long scan net behind, which a buffer halves: in
+# run F6's revision B two such nets reached 525 and 510 ps of slew at SS.
+set end_wire [ord::microns_to_dbu 20.0]
 set register_pins {}
 set domains {}
 foreach pin [all_registers -clock_pins] {
@@ -311,6 +314,20 @@ foreach bterm [$block getBTerms] {
   move_pin [$chosen findITerm SI] $last_output
   move_pin $link $next_input
   incr chain_ends
+  set driver [net_driver $next_input]
+  if {$driver ne ""} {
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    lassign [inst_center [$link getInst]] link_x link_y
+    if {abs($driver_x - $link_x) + abs($driver_y - $link_y) > $end_wire} {
+      incr splits
+      insert_buffer -load_pins [list "[[$link getInst] getName]/[[$link getMTerm] getName]"] \
+        -buffer_cell $split_cell \
+        -location [list [ord::dbu_to_microns [expr {($driver_x + $link_x) / 2}]] \
+          [ord::dbu_to_microns [expr {($driver_y + $link_y) / 2}]]] \
+        -buffer_name eco_split_$splits -net_name eco_split_net_$splits
+      utl::info FLW 109 "[$bterm getName]: port path split by eco_split_$splits"
+    }
+  }
   utl::info FLW 98 [format "%s: ends on %s at %.1f ps instead of %s at %.1f ps (mean %.1f ps)" \
     [$bterm getName] [$chosen getName] [get_property [dict get $register_pins [$chosen getName]] \
     arrival_max_rise] [$last getName] $arrival $mean]
