@@ -18,16 +18,16 @@ pombal_btb_reva,wire_length_um,574805
 pombal_btb_revb,bench_cycles,4835
 pombal_btb_revb,bench_first_install_cycles,7
 pombal_btb_revb,bench_region_install_cycles,24
-pombal_btb_revb,cell_area_um2,8951.04
+pombal_btb_revb,cell_area_um2,8906.57
 pombal_btb_revb,core_area_um2,23514
 pombal_btb_revb,die_area_um2,24195.9
 pombal_btb_revb,excepted_endpoints,3220
 pombal_btb_revb,exceptions,20
-pombal_btb_revb,hold_slack_ns,-0.001324
+pombal_btb_revb,hold_slack_ns,0.010107
 pombal_btb_revb,max_delays_ns,11.072
 pombal_btb_revb,period_ns,1.072
-pombal_btb_revb,power_mw,71.432
-pombal_btb_revb,setup_slack_ns,-0.046602
+pombal_btb_revb,power_mw,70.1575
+pombal_btb_revb,setup_slack_ns,0.019492
 pombal_btb_revb,synth_cells,50737
-pombal_btb_revb,timed_endpoints,38350
-pombal_btb_revb,wire_length_um,563257
+pombal_btb_revb,timed_endpoints,38348
+pombal_btb_revb,wire_length_um,522600
