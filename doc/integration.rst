@@ -141,7 +141,7 @@ The specification's limit of 3% static drop per rail holds from the chip's
 bumps to the cells, so the block and the chip's grid above it share it, since
 their drops add. The block's own drop, from these feed points on M9 to the
 cells with each SRAM counted at 2.5 mW, is 2.30% on VSS and 1.46% on VDD in
-revision A and 2.31% and 1.47% in revision B (runs F5 and F4). The chip's
+revision A (run F5) and 2.30% and 1.46% in revision B (run F6). The chip's
 grid between its bumps and the block's M9 straps is therefore left 0.69% on
 VSS and 1.53% on VDD. A chip grid that cannot hold that needs bumps closer
 to the SRAM rows, which lowers the block's share too.

@@ -221,6 +221,36 @@ record.
      - not run
      - 8,255 placed
      - f6_gate_balance.rst
+   * - F6 route
+     - revision B
+     - detailed route from F6's global route, ECO, whole sign-off
+     - +19.5
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0, LVS clean
+     - 8,906.6 routed
+     - f6_revb_route.rst
+   * - F7
+     - revision A
+     - global route (repair estimate), grid with M5 pairs every 10.8 um
+     - +19.9
+     - 0
+     - +10.0 ps, estimate
+     - 0
+     - not run
+     - not counted
+     - f7_global_route.rst
+   * - F7
+     - revision B
+     - global route (repair estimate), grid with M5 pairs every 10.8 um
+     - +20.6
+     - 0
+     - +10.0 ps, estimate
+     - 0
+     - not run
+     - not counted
+     - f7_global_route.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.
