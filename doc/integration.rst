@@ -256,10 +256,48 @@ them.
      - 77.0
      - 61.8
 
+Revision B's routed database of run F6, after the ECO, gives the following
+figures, from the same report. Its tree has the chains ended near the mean
+arrival and the SRAM clock buffers on tree nets that clock no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to registers and SRAMs, mean (ps)
+     - 398.8
+     - 300.8
+     - 245.0
+   * - ``clk`` to registers and SRAMs, range (ps)
+     - 351.1 to 457.7
+     - 265.2 to 340.0
+     - 213.2 to 280.1
+   * - ``clk`` to port registers, mean (ps)
+     - 399.4
+     - 301.4
+     - 245.6
+   * - ``clk`` port registers, largest offset from the mean (ps)
+     - 28.2
+     - 22.2
+     - 19.9
+   * - ``clk`` to SRAM clock pins (ps)
+     - 352.3 to 438.4
+     - 267.0 to 338.0
+     - 218.0 to 280.1
+   * - ``pclk`` to registers, mean (ps)
+     - 103.8
+     - 76.8
+     - 61.3
+
 The port budgets count from the mean arrival at the port registers, so the
 chip balances the fetch unit's and the back end's clocks to that mean. The
-spread at the port registers of run F5 is larger than the specification's
-skew limit of 53.6 ps about the mean, which is an open item of the block.
+spread at the port registers of revision A's run F5 is larger than the
+specification's skew limit of 53.6 ps about the mean, which is an open item
+of that database; revision B's port registers lie within 28.2 ps of it.
 
 Port budgets
 ============
@@ -451,6 +489,15 @@ every arc in the model and in the block and fails where they differ by more
 than 3 ps, or where an arc is found on one side only. The block is timed with
 its derates set aside, as the model is written, and once more as
 constrained, which is shown for comparison only.
+
+On revision B's routed database of run F6 after the ECO, whose port buffers
+stand at their pins, every model agrees with the block within 3 ps: 19 group
+figures each for ``func`` and ``shift`` at SS and FF, the largest difference
+1.2 ps on the clock-to-output of the ``req`` and ``res`` groups at SS. On
+revision A's routed database of run F5 after the ECO of commit 6e9cc83, which
+moved its port buffers to their pins, every model agrees within 0.9 ps. The
+table below is that database before the ECO, whose ``vic_*`` and ``res_*``
+port buffers stood 31 and 8.6 um from their pins.
 
 Run F5, revision A, routed database before the ECO, mode ``func``, in ps. Each
 figure is the worst of the group's arcs, a diff is the model less the block at

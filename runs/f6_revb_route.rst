@@ -170,3 +170,13 @@ control mutants), ``equiv``, ``rtl``, ``lvs``, ``drc``, ``ir``, ``crossings``
 and ``gatesim`` passed. The figures are now in ``signoff.csv``.
 
 .. image:: images/f6_revb_route.png
+
+On the ECO's database ``make views REV=b`` wrote every view and its checks
+passed (GDS 90.5 MB, abstract 84.4 KB, four Liberty models of 387 to 389 KB,
+netlist 10.7 MB, SPEF 105.0 MB, pin table 34.7 KB); each timing model agrees
+with the block within 1.2 ps in both modes at SS and FF. ``make
+views-tests``, the scan shift through all eight chains (232 s), the
+four-state reset simulation and the clock report at SS, TT and FF passed. The
+boundary check passed on this database and revision A's routed one: 519
+pins at revision A's rectangles, and none of 535,499 wires, 678,103 vias or
+the other shapes in the 10.098 um strip.

@@ -221,6 +221,16 @@ record.
      - not run
      - 8,255 placed
      - f6_gate_balance.rst
+   * - F5 ECO edits
+     - revision A
+     - ECO of commit 6e9cc83 on F5's routed database, whole sign-off
+     - +19.4
+     - 0
+     - +5.9 ps at FF
+     - 0
+     - 0, LVS clean, 1 routing-rule violation
+     - 8,961.6 routed
+     - f5_eco_edits.rst
    * - F6 route
      - revision B
      - detailed route from F6's global route, ECO, whole sign-off

@@ -2,19 +2,19 @@ name,figure,value
 pombal_btb_reva,bench_cycles,4835
 pombal_btb_reva,bench_first_install_cycles,7
 pombal_btb_reva,bench_region_install_cycles,24
-pombal_btb_reva,cell_area_um2,8942.06
+pombal_btb_reva,cell_area_um2,8961.55
 pombal_btb_reva,core_area_um2,24768.2
 pombal_btb_reva,die_area_um2,25471.9
 pombal_btb_reva,excepted_endpoints,3220
 pombal_btb_reva,exceptions,20
-pombal_btb_reva,hold_slack_ns,-0.008925
+pombal_btb_reva,hold_slack_ns,0.005934
 pombal_btb_reva,max_delays_ns,11.072
 pombal_btb_reva,period_ns,1.072
-pombal_btb_reva,power_mw,70.3002
-pombal_btb_reva,setup_slack_ns,0.001483
+pombal_btb_reva,power_mw,70.2964
+pombal_btb_reva,setup_slack_ns,0.019443
 pombal_btb_reva,synth_cells,50737
 pombal_btb_reva,timed_endpoints,38348
-pombal_btb_reva,wire_length_um,574805
+pombal_btb_reva,wire_length_um,573737
 pombal_btb_revb,bench_cycles,4835
 pombal_btb_revb,bench_first_install_cycles,7
 pombal_btb_revb,bench_region_install_cycles,24

@@ -8,58 +8,60 @@ branches are written back into the table. It is implemented in ASAP7 at 933 MHz 
 0.63 V, 100 C, 5% OCV) in two outlines: revision A and the narrower revision B, which gives 5% of
 its width on the east edge to the direction predictor.
 
-![Revision A after routing (run F4)](runs/images/f4_reva_cells_small.png)
+![Revision B after routing and the ECO (run F6)](runs/images/f6_revb_route_small.png)
 
-Revision A after routing (run F4): the twelve SRAMs in three groups along the south edge, each
-group around a channel of input and output registers; the north band and east column hold the
-logic.
+Revision B after routing and the ECO (run F6), the routing view of the flow's final report. The
+twelve SRAMs stand in three groups along the south edge, each group around a channel of input and
+output registers, and the north band and east column hold the logic.
 
 ## Targets and results
 
-The design is **not signed off**. Revision A's routed database of run F5, taken through the
-ECO (`make eco`: 615 Vt swaps and 13 delay cells, whose 25 nets alone were routed again), ends
-`SIGNOFF OPEN` with 25 checks passed. Setup passes at every corner (+1.5 ps at SS); hold misses by
-8.9 ps at SS on input-port paths, and `clocks` and `electrical` stay open as before the ECO.
-Record: `runs/f5_eco_route.rst`. Run F5, the first `make signoff` as one command, builds the
-clock tree anew (a buffer at each clock port, register clusters of at most 25 um, leaf buffers
-moved to their registers). It took revision A through routing and GDS, and the whole `signoff
-run` of A's routed database, before the ECO, from the checkout with the frozen RTL, ends
-`SIGNOFF OPEN` with 25 checks passed and `slack`, `clocks` and `electrical` open; they stand in
-`signoff/pending` with their figures. `rtl`, open in run F4, passes. Revision B was not routed in
-F5, and its figures are run F4's, which ended `SIGNOFF OPEN` with the same three checks and
-`rtl` open. Records: `runs/f5_third_full_pass.rst` and `runs/f4_second_full_pass.rst`.
+The design is **not signed off**. Revision B's routed database of run F6, taken through the ECO,
+meets every timing, clock and layout target of the specification: setup +19.5 ps at SS, hold
++10.1 ps at FF, clock slew 36.2 ps at TT, port-register skew 26.4 ps, DRC 0, LVS clean, static
+drop 2.30%. Its `signoff run` ends `SIGNOFF FAIL` with 24 checks passed, because two scan nets
+that the ECO's chain-end moves left long break the 320 ps slew limit (525 ps at SS), because the
+pending rows of `slack` and `clocks` no longer cover a failure, and because the lock-up latch list
+named a latch that F6 no longer has (corrected, `--only structure` passes). Record:
+`runs/f6_revb_route.rst`.
 
-Run F6 took both levels through global route with less routing load (M2 demand halved), delay
-cells for hold after the tree and the scan chains ordered by clock leaf, and started both detailed
-routes. Revision B ended global route with setup at +20.1 ps and hold at +10.1 ps (estimates), and
-revision A at -58.5 ps of setup, held there by the skew between its gated and ungated clock
-subtrees. Neither level reached sign-off in F6, so the table below still gives runs F5 and F4.
-Record: `runs/f6_fourth_full_pass.rst`. On F6's placed databases, the tree stage with clock-gate
-clusters of 20 um and a balance of the gated subtrees by delay cells and gate drives took revision
-A's repair at global route to +20.4 ps and left B's at +19.9 ps (`runs/f6_gate_balance.rst`).
+Revision A's routed database of run F5, taken through the ECO of commit 6e9cc83 (Vt swaps with
+the port budgets from the extraction, port buffers at their pins, 21 long nets split, 5 clock pins
+moved, 2 chain ends moved, 174 delay cells, 539 nets routed again), passes `slack`, `electrical`,
+`equiv`, `ir` and the port-register skew. It stays open on clock slew at TT, 187.0 ps on 3
+registers of one leaf, which the ECO could not move to a near leaf, and on one M3 corner-spacing
+violation beside a port buffer that the ECO moved, which the ECO's router did not report. An earlier run of the same ECO
+broke `equiv` on 271 registers by moving a repair buffer shared between a chain's port path and
+functional loads; that is mended. Record: `runs/f5_eco_edits.rst`.
+
+Run F7 took both levels to global route with the tree stage's balance of the gated subtrees, the
+port buffers at their pins and the core grid's M5 pairs every 10.8 um: setup +19.9 ps (A) and
++20.6 ps (B) after repair, no overflow (`runs/f7_global_route.rst`). Its detailed routes, and one
+`make signoff` of both levels from one commit, are the next runs.
 
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
 
-| target (the specification's) | limit | revision A (run F5 with its ECO) | revision B (run F4) |
+| target (the specification's) | limit | revision A (run F5, ECO of commit 6e9cc83) | revision B (run F6, ECO of commit 5f9a09b) |
 |---|---|---|---|
-| core clock, setup, SS, extracted | 1,072 ps | +1.5 ps (TT +168.6, FF +226.1) | -46.6 ps, 12 endpoints |
-| hold, every corner, 8 ps uncertainty | no violation | -8.9 ps at SS (2 endpoints), -4.5 ps at TT (2), -7.4 ps at FF (41, -0.117 ns), all from input ports | -1.3 ps at FF, 2 endpoints |
-| clock slew at the register clock pins, TT | 60 ps | 162 ps, 5 pins over | 151 ps, 106 pins over |
-| port-register skew | within 53.6 ps of the mean | 104 ps at SS, 1 of 634 registers | passes |
-| signal slew | 320 ps | 411 ps, 28 pins over at SS | 778 ps, 57 pins over |
+| core clock, setup, SS, extracted | 1,072 ps | +19.4 ps (TT +167.1, FF +227.1) | +19.5 ps (TT +153.7, FF +204.9) |
+| hold, every corner, 8 ps uncertainty | no violation | +23.4 ps at SS, +16.5 at TT, +5.9 at FF | +20.8 ps at SS, +16.7 at TT, +10.1 at FF |
+| clock slew at the register clock pins, TT | 60 ps | 187.0 ps, 3 pins over (one leaf) | 36.2 ps |
+| port-register skew | within 53.6 ps of the mean | 46.2 ps at SS | 26.4 ps at SS |
+| signal slew | 320 ps | passes at every corner | 525 ps at SS on 2 pins of the ECO's chain ends |
 | request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
 | 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
-| size | about 50,000 cells | 50,737 synthesized, 58,623 routed | 58,345 placed |
-| SLVT share | at most 25% of cells | 16.2% | 16.2% |
+| size | about 50,000 cells | 50,737 synthesized, 58,805 routed | 57,253 routed |
+| SLVT share | at most 25% of cells | 15.84% | 16.25% |
 | utilization | 50% (A), about 55% (B) | 50.4% after placement | 54.6% after placement |
-| outline | about 1.6:1, long edge north | 201.582 x 126.360 um | 191.484 x 126.360 um, pins at A's places |
-| static IR drop per rail | 3% | VSS 2.30%, VDD 1.46% | VSS 2.31%, VDD 1.47% |
-| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean |
+| outline | about 1.6:1, long edge north | 201.582 x 126.360 um | 191.484 x 126.360 um, pins at A's places, nothing in the strip |
+| static IR drop per rail | 3% | VSS 2.30%, VDD 1.46% | VSS 2.30%, VDD 1.46% |
+| DRC, LVS | clean | DRC 0, LVS clean; one M3 corner-spacing violation in `routing` | DRC 0, LVS clean |
 | antennas | clean | `check_antennas` 0; the sign-off command has no ASAP7 antenna rules | the same |
-| power, TT, bench run `workload` | | 70.3 mW (estimate, SRAMs by their Liberty) | 71.4 mW, of which SRAMs 61.7 mW (estimate) |
-| coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | |
-| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | |
+| power, TT, bench run `workload` | | 70.3 mW, of which SRAMs 61.7 mW (estimate) | 70.2 mW, of which SRAMs 61.7 mW (estimate) |
+| coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | the same |
+| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 |
+| timing models against the block | within a few ps | every group within 0.9 ps at SS and FF, both modes | every group within 1.2 ps at SS and FF, both modes |
 
 The locked `cells = 100000` is a ceiling at twice the specification's estimate of about 50,000
 cells, since synthesis settings alone move the count by half, so the `size` check bounds the
@@ -94,14 +96,25 @@ one line a step and ends with `ci: N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, with the ECO on the routed database (`make eco`:
-Vt swaps, then delay cells for the hold misses left) and the views, runs the whole `signoff run`
+rebuilds both levels from the checkout to GDS, with the ECO on the routed database and the
+views, runs the whole `signoff run`
 of each level, and then the project's own checks on the final databases and netlists. It runs
 outside CI. Both levels run side by side on half the cores each. In run F6, on 14 threads,
 synthesis took 5 min, floorplan, placement and the tree stage about 30 min a level, global route 22 min
 (B) and 55 min (A); the first pass of B's detailed route took 59 min, and a detailed route of
 both levels side by side needs about 40 GB. `make help` lists the targets for single stages and
 checks, each for `REV=a` or `REV=b`.
+
+The ECO (`make eco`) times the routed database with its extracted parasitics and the port budgets
+taken again from them. It swaps cells to slower Vt flavours for hold and faster ones for setup,
+which changes no wire. It then moves port buffers to their pins, splits signal nets over 290 ps of
+slew at SS with a buffer halfway to their loads, moves register clock pins over 58 ps of slew at
+SS to a near leaf of the same clock gate (or routes their leaf again), and ends a scan chain whose
+last register is over 35 ps from the mean clock arrival on one of its own registers near the
+mean, with a buffer halfway along the port path where the new end lies over 20 um from it. Delay
+cells go in front of the hold misses left. Only the nets that these edits touch are
+routed again, in a session on a copy of the block cut down to windows around them, and a net of
+the block that the route runs into is routed as well.
 
 ## Own checks
 
@@ -140,50 +153,41 @@ apply.
 
 ## Open
 
-- Setup at SS passes in A after the ECO (+1.5 ps, run F5) and misses by 46.6 ps in B (run F4). Setup
-  fell 61 ps from the estimate at global route to the extracted layout in F5, and 70 to 90 ps in
-  F4. The worst paths run from the tag compare's hit fields to the staging buffer. With the layer
-  capacitances scaled to the extraction, the estimate of F5's 300 worst endpoints came within
-  3.5 ps of the extraction on average, but the worst path still read 47 ps better. In run F6,
-  revision A's repair at global route ended at -58.5 ps: the registers behind its clock gates
-  arrived from 62 ps before to 73 ps after the mean at the tree stage, and the worst path's launch
-  and capture clocks stood 126 ps apart. Re-hanging the gates on other tree nets by arrival did
-  not converge (`runs/f6_fourth_full_pass.rst`). The tree stage now balances the gated subtrees
-  with delay cells and gate drives, which brought them within 16.6 ps before and 21.9 ps after
-  the mean in A and the repair to +20.4 ps, at global route only (`runs/f6_gate_balance.rst`).
-- Clock slew at TT: 162 ps on 5 pins in A (run F5), down from 312 ps on 75 pins in F4, and 151 ps
-  on 106 pins in B (run F4), against 60 ps. The worst leaf of F5 also carries two SRAM clock
-  buffers up to 30 um away, and 103 of its 136 um of wire are on M2 and M3.
-- Port-register skew: one register of A (`read_data[53]` of `channels[2].ways[3]`) arrives 104 ps
-  from the mean at SS in run F5, against 53.6 ps. At F5's global route, revision B's port
-  registers reached 60.6 ps with placement parasitics.
-- Signal slew at SS: 28 pins in A (run F5) and 57 in B (run F4) over 320 ps; the worst net in B is
-  a 44.6 fF net from a `BUFx5` in channel 2 to 37 tag-compare loads, which repair at global route
-  saw under the limit.
-- Hold: A misses by 8.9 ps at SS and 7.4 ps at FF (41 endpoints) after the ECO (run F5), all on
-  input-port paths, and B by 1.3 ps (run F4). The ECO routes only the nets that its delay cells
-  touch (25 nets, 0 violations, every other net's wires unchanged) and took 15 min 38 s in all
-  (`runs/f5_eco_route.rst`). It kept the tree stage's reference register for the port budgets,
-  while sign-off picks it again from the extraction; the ECO now reads the constraints again after
-  the SPEF, which has no sign-off yet. Scan shift and the reset simulation pass on the ECO's
-  netlist.
-- Detailed routing of revision A took 3 h 33 min on 14 threads in run F5 (26,207 violations after
-  the first pass, 0 after the ninth). With global route's M2 demand halved in run F6, the first
-  pass of revision B took 59 min on 7 threads with 15,982 violations, a quarter less processor time
-  than F5's, still far from a whole route in 90 minutes.
+- One `make signoff` of both levels from a clean checkout of one commit has not been run with the
+  present flow. Revision B's result comes from F6's global route, routed again, and the ECO of a
+  later commit; revision A's from run F5's routed database and the ECO of a later commit. Run F7
+  carries the later tree stage and grid to global route on both levels.
+- Detailed routing took 3 h 16 min on 7 threads for revision B in run F6 (15,982 violations after
+  the first pass, 2,289 after the second, 0 after the seventh), against the 90 min aimed at. After
+  the second pass 53% of the violations lay in the east column, most on M2's end-of-line rules,
+  and 316 of the 556 on M3 touched a supply net beside the M5 straps' via stacks. The grid's M5
+  pairs now stand 10.8 um apart instead of 5.4 um (run F7, not yet detailed-routed, its static
+  drop not yet measured); the east column's density is not yet addressed
+  (`runs/f6_revb_route.rst`).
+- Revision A: clock slew at TT is 187.0 ps on `tag_compare/hit[10]`, `hit[1]` and
+  `channel_write_data[158]`, three registers of run F5's leaf `clknet_leaf_57` that lie up to 24 um
+  from its other registers on a wire routed mostly on M2 and M3. No leaf of the ungated tree within
+  25 um arrives within 15 ps of theirs, and the ECO's new route of the leaf was no shorter. The
+  tree stage of runs F6 and F7 hangs SRAM clock buffers only on nets that clock no register, and
+  revision B of run F6 has 36.2 ps.
+- Revision B: the ECO moved five chain ends that lay 23 to 40 ps from the mean, within the 53.6 ps
+  limit, and two of the moves left scan nets of 525 and 510 ps of slew at SS. The ECO now moves a
+  chain end only past 35 ps and buffers a port path over 20 um; that change has not run.
+- The ECO's route of the changed nets takes windows that cover most of the die once long nets
+  are split or port buffers move (16 min a pass on 4 threads for revision A's 531 nets), and its
+  router missed one M3 corner-spacing violation beside a moved port buffer in both runs of
+  revision A's ECO, which the final database of A keeps (`runs/f5_eco_edits.rst`).
+- Release 1.0 has not been made: it needs one `make signoff` of the release commit and
+  `signoff run --release` of both levels.
+- The gated subtrees of run F7's tree stage stand from -11.7 to +36.2 ps of the ungated mean in
+  revision A and from -10.1 to +29.4 ps in B, 14 of them beyond 20 ps; the balance can shorten a
+  chain or strengthen a gate but not pull a late subtree in (`runs/f6_gate_balance.rst`).
 - `rtl`: the check pairs registers by name and did not pair the survivor of a merge
   (`stage_current[0]` into `stage_lookup[0]`), although its help states that merged registers are
-  handled. The RTL now has no such pair; 29 of 28,046 compare points rest on random cycles.
-- Hold repair after the tree added 5,107 buffers in run F5, mostly on scan paths between
-  neighbours on different leaves or clock gates. With the chains ordered by clock leaf and the HB
-  delay cells freed, F6's tree-stage databases hold 4,496 `HB4xp67` in A and 4,712 in B at a
-  margin of 20 ps; the resizer's count line had read 1,667 and 4,268, since it counts only part
-  of a repair in several passes (`runs/f6_gate_balance.rst`).
-- The timing models read the clock-to-output of `vic_ready` 13.9 ps and of `res_ready` 3.3 ps
-  earlier than the block at SS (run F5), because their port buffers stood 31 and 8.6 um from the
-  pins. The placement hook now moves port buffers to their pins; no run has used it yet. The shift
-  models have no arcs between `clk` and `scan_in[6:0]` or `scan_out[6:0]`, since OpenSTA passes
-  no clock edge through a clock gate whose test enable is held at 1.
+  handled. The RTL now has no such pair; 28 of 28,046 compare points rest on random cycles in run
+  F6's revision B.
+- The shift models have no arcs between `clk` and `scan_in[6:0]` or `scan_out[6:0]`, since OpenSTA
+  passes no clock edge through a clock gate whose test enable is held at 1.
 - The kit ships `fakeram_256x64` without layout, so the SRAMs are empty cells in the GDS, and the
   view's GDS check waives their layout by name.
 - Mutant survivors (run F4's RTL): one of the 30 (region steering's context flag after reset,
@@ -201,8 +205,5 @@ apply.
   output shows with `scan_en` low, so no functional bench test can catch these two; only a scan
   capture in reset on the netlist would show it. The bench does not wrap a counter (about 4.3e9
   events), and its victim walk stores only ones in the filter address.
-- The boundary check (`make check-boundary`) passes on run F6's globally routed databases of both
-  revisions (519 pins at revision A's rectangles, 60,906 cells and no shape in the strip), and has
-  not yet run on a detailed-routed revision B, which carries the signal wires.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
 - ASAP7 in this flow has no metal density fill; "fill" is the filler cells.
