@@ -129,7 +129,9 @@ dict for {name pin} $split_pins {
 # A leaf that carried two registers 24 um beside its cluster, on a wire that the router drew 136 um
 # long on M2 and M3, gave them 162 ps of clock slew at TT in run F5 (169 ps at SS), against the
 # 60 ps limit. Such a register goes to the nearest leaf of the same gate within 25 um whose registers
-# arrive within 15 ps of its own leaf's. Where there is none, its leaf is routed again.
+# arrive within 15 ps of its own leaf's. Where there is none, the leaf is split: a copy of its
+# buffer on the same parent net, placed at the far registers' centre, drives them. The ECO's new
+# route of the leaf alone was no shorter in run F5 (187 ps at TT on 3 pins).
 set clock_slew_bound 58
 set leaves {}
 foreach output [clock_buffer_outputs $block] {
@@ -154,6 +156,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set near_limit [ord::microns_to_dbu 25.0]
 set rehung 0
+set split_leaves {}
 foreach entry $far_pins {
   lassign $entry pin arrival
   set iterm [sta::sta_to_db_pin $pin]
@@ -181,15 +184,45 @@ foreach entry $far_pins {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 94 [format "%s: clock slew %.0f ps at SS, no leaf near, %s routed again" \
+    utl::info FLW 94 [format "%s: clock slew %.0f ps at SS, no leaf near, %s split" \
       [get_full_name $pin] [get_property $pin slew_max] [$old_net getName]]
-    reroute_net $old_net
+    dict lappend split_leaves [$old_net getName] $iterm
     continue
   }
   utl::info FLW 95 [format "%s: clock slew %.0f ps at SS, from %s to %s" [get_full_name $pin] \
     [get_property $pin slew_max] [$old_net getName] $best]
   move_pin $iterm [$block findNet $best]
   incr rehung
+}
+set leaf_splits 0
+dict for {name iterms} $split_leaves {
+  set old_net [$block findNet $name]
+  set driver [net_driver $old_net]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set master [[$driver getInst] getMaster]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  incr leaf_splits
+  set inst [odb::dbInst_create $block $master eco_clock_split_$leaf_splits]
+  $inst setLocation [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  dict set movable [$inst getName] 1
+  set net [odb::dbNet_create $block eco_clock_split_net_$leaf_splits]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  reroute_net $parent
+  foreach iterm $iterms {
+    move_pin $iterm $net
+  }
+  utl::info FLW 110 "$name: [llength $iterms] registers on eco_clock_split_$leaf_splits\
+    ([$master getName]) from [$parent getName]"
 }
 
 # chain ends
@@ -333,4 +366,5 @@ foreach bterm [$block getBTerms] {
     arrival_max_rise] [$last getName] $arrival $mean]
 }
 
-utl::info FLW 99 "$splits long nets split, $rehung clock pins on a nearer leaf, $chain_ends chains ending nearer the mean"
+utl::info FLW 99 "$splits long nets split, $rehung clock pins on a nearer leaf, $leaf_splits leaves split,\
+  $chain_ends chains ending nearer the mean"
