@@ -180,3 +180,51 @@ four-state reset simulation and the clock report at SS, TT and FF passed. The
 boundary check passed on this database and revision A's routed one: 519
 pins at revision A's rectangles, and none of 535,499 wires, 678,103 vias or
 the other shapes in the 10.098 um strip.
+
+ECO of commit 796ed7e
+---------------------
+
+The routed and finished database of this run went through the ECO again
+with the scripts of commit 796ed7e, which move a chain end only past 35 ps
+from the mean and buffer a port path longer than 20 um, on 5 threads, in
+54 min 39 s (peak 10.6 GB). The tool's lines, as read from its log while the
+run went on:
+
+.. code-block:: text
+
+   37 cells to a slower and 40 to a faster flavour, SLVT 9312 of 57250 logic cells
+   after the Vt swaps: setup WNS 18.6 ps
+   62 port buffers moved to their pins
+   2 port paths over 20 um buffered (FLW-0109)
+   scan_out[1]: 411.6 ps to 371.1 ps, scan_out[5]: 408.6 to 379.8 ps, scan_out[6]: 407.2 to 377.3 ps (mean 372.1 ps)
+   2 delay cells (HB4xp67): hold WNS 10.1 ps
+   141 nets routed again (3 held nets in routing violations among them), no violations
+
+The whole sign-off of its database (39 min 25 s on 4 jobs) ended ``SIGNOFF
+FAIL`` with 27 checks passed. Its one failure was the pending row of
+``electrical``, under which nothing failed any more: slew at SS and the
+port-register skew passed. Commit c72aba8 removed that row.
+
+.. list-table:: Revision B, run F6 with the ECO of commit 796ed7e
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS
+     - +19.2 ps
+   * - hold WNS, FF
+     - +10.1 ps
+   * - power at TT, workload
+     - 70.2 mW
+   * - cell area, die
+     - 8,906.8 um2, 24,196 um2
+   * - routed wire
+     - 522,520 um
+   * - cells from synthesis
+     - 50,737
+
+The machine that held this run's databases, logs and reports was replaced
+before they were committed: the figures above are those read from its logs
+while it ran, no excerpt beyond the lines above or picture of it exists, and
+a second sign-off run of the same database with ``--record`` did not end
+before the machine went. Its rows are not in ``signoff.csv``.
