@@ -264,3 +264,23 @@ record.
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.
+   * - F8
+     - revision A
+     - make signoff of c72aba8 from a clean clone, SIGNOFF PASS (A with c065010's latch list)
+     - +17.7
+     - 0
+     - +10.5 ps
+     - 0
+     - 0, LVS clean
+     - 8,988.2 routed
+     - f8_full_signoff.rst
+   * - F8
+     - revision B
+     - make signoff of c72aba8 from a clean clone, SIGNOFF PASS (A with c065010's latch list)
+     - +21.8
+     - 0
+     - +10.0 ps
+     - 0
+     - 0, LVS clean
+     - 8,980.6 routed
+     - f8_full_signoff.rst

@@ -153,6 +153,12 @@ apply.
 
 ## Open
 
+- Run F8, ``make signoff`` of commit c72aba8 from a clean clone (2 h 37 min on 14 cores), gave
+  `SIGNOFF PASS` for revision B and, once the lock-up latch list named revision A's three latches
+  (commit c065010), `SIGNOFF PASS` for revision A on the same database; its own checks passed on
+  both final databases (`runs/f8_full_signoff.rst`). One `make signoff` of a single commit giving
+  both verdicts, and release 1.0, have not been run. The items below that speak of runs F5 to F7
+  are older than run F8.
 - One `make signoff` of both levels from a clean checkout of one commit has not been run with the
   present flow. Revision B's result comes from F6's global route, routed again, and the ECO of a
   later commit; revision A's from run F5's routed database and the ECO of a later commit. Run F7
