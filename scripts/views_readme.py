@@ -69,7 +69,11 @@ def main():
     stripes = (f"{len(lefts)} stripes {lefts[0][1] - lefts[0][0]:.3f} um wide every "
                f"{lefts[1][0] - lefts[0][0]:.3f} um from x = {lefts[0][0]:.3f} um, full height")
     gds_lines = args.gds_check.read_text().strip().splitlines() if args.gds_check.exists() else ["not run"]
-    if gds_lines[-1].startswith("PASS"):
+    if gds_lines[-1].startswith("PASS") and "waived" in gds_lines[-1]:
+        gds = ("The kit has no layout of fakeram_256x64, so each SRAM is an empty cell of that name,"
+               " to be replaced with the memory's own layout at the chip level; the GDS check waives"
+               " that by name and finds every macro placed as in the database.")
+    elif gds_lines[-1].startswith("PASS"):
         gds = "Every macro cell in it holds its layout."
     else:
         gds = ("The GDS check failed: " + "; ".join(gds_lines) +
