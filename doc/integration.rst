@@ -19,9 +19,11 @@ Pins are on M5 on the north and south edges and on M4 on the west edge. The
 east edge has no pins. Every north, west and south pin, and every macro, lies
 west of revision B's east edge at 191.484 um, so revision B keeps every pin
 coordinate. Coordinates are pin centres measured from the block's south-west
-corner, as placed in both revisions. On run F6's globally routed databases
-``make check-boundary`` found every north, west and south pin of revision B
-at revision A's rectangle, and no shape of revision B in the strip. The pin placement view of each revision lists every pin.
+corner, as placed in both revisions. On the final databases of run F9
+(release 1.0) ``make check-boundary`` found all 519 north, west and south pins
+of revision B at revision A's rectangles, revision B's die at 94.99% of
+revision A's width, and no shape of revision B in the 10.098 um strip. The pin
+placement view of each revision lists every pin.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +142,10 @@ The chip's bump map must confirm these sites.
 The specification's limit of 3% static drop per rail holds from the chip's
 bumps to the cells, so the block and the chip's grid above it share it, since
 their drops add. The block's own drop, from these feed points on M9 to the
-cells with each SRAM counted at 2.5 mW, is 2.30% on VSS and 1.46% on VDD in
-revision A (run F5) and 2.30% and 1.46% in revision B (run F6). The chip's
-grid between its bumps and the block's M9 straps is therefore left 0.69% on
-VSS and 1.53% on VDD. A chip grid that cannot hold that needs bumps closer
+cells with each SRAM counted at 2.5 mW, is 2.30% on VSS and 1.53% on VDD in
+revision A and 2.31% on VSS and 1.51% on VDD in revision B (sign-off's ``ir``
+check, run F9). The chip's grid between its bumps and the block's M9 straps
+is therefore left 0.69% on VSS and 1.47% on VDD. A chip grid that cannot hold that needs bumps closer
 to the SRAM rows, which lowers the block's share too.
 
 M7 reservation
@@ -216,14 +218,13 @@ Clock insertion delay
 
 The chip balances its clocks against the block's insertion delay, from the
 ``clk`` and ``pclk`` pins to the register and SRAM clock pins. These figures
-are those of revision A's routed database of run F5, before the ECO, with its
-extracted parasitics, each corner's libraries and the late arrivals under
-the constraints' 5% derate (``make clock-report CLOCK_CORNER=WC``, ``TC`` and
-``BC``). They will change
-with the next routed database of each revision, whose own report replaces
-them.
+are those of the final databases of run F9 (release 1.0), after the ECO, with
+their extracted parasitics, each corner's libraries and the late arrivals
+(``make clock-report`` with ``CLOCK_CORNER`` unset for SS, ``TC`` and ``BC``).
+A later routed database of either revision has its own figures, which its own
+report gives.
 
-.. list-table::
+.. list-table:: Revision A, run F9
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -232,72 +233,69 @@ them.
      - TT
      - FF
    * - ``clk`` to registers and SRAMs, mean (ps)
-     - 440.8
-     - 332.5
-     - 270.9
+     - 486.2
+     - 362.7
+     - 292.8
    * - ``clk`` to registers and SRAMs, range (ps)
-     - 375.1 to 571.9
-     - 277.9 to 439.9
-     - 222.8 to 366.7
+     - 417.6 to 588.8
+     - 312.4 to 442.5
+     - 252.6 to 357.8
    * - ``clk`` to port registers, mean (ps)
-     - 442.1
-     - 333.6
-     - 272.2
-   * - ``clk`` port registers, skew (ps)
-     - 150.6
-     - 116.1
-     - 96.0
-   * - ``clk`` to SRAM clock pins (ps)
-     - 440.7 to 492.8
-     - 332.6 to 379.2
-     - 270.8 to 314.2
-   * - ``pclk`` to registers, mean (ps)
-     - 103.8
-     - 77.0
-     - 61.8
-
-Revision B's routed database of run F6, after the ECO, gives the following
-figures, from the same report. Its tree has the chains ended near the mean
-arrival and the SRAM clock buffers on tree nets that clock no register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - ``clk`` to registers and SRAMs, mean (ps)
-     - 398.8
-     - 300.8
-     - 245.0
-   * - ``clk`` to registers and SRAMs, range (ps)
-     - 351.1 to 457.7
-     - 265.2 to 340.0
-     - 213.2 to 280.1
-   * - ``clk`` to port registers, mean (ps)
-     - 399.4
-     - 301.4
-     - 245.6
+     - 483.8
+     - 361.7
+     - 292.7
    * - ``clk`` port registers, largest offset from the mean (ps)
-     - 28.2
-     - 22.2
-     - 19.9
+     - 37.9
+     - 39.9
+     - 41.1
    * - ``clk`` to SRAM clock pins (ps)
-     - 352.3 to 438.4
-     - 267.0 to 338.0
-     - 218.0 to 280.1
+     - 470.3 to 528.0
+     - 351.6 to 405.6
+     - 284.8 to 336.2
    * - ``pclk`` to registers, mean (ps)
-     - 103.8
-     - 76.8
-     - 61.3
+     - 105.1
+     - 77.8
+     - 62.6
+
+.. list-table:: Revision B, run F9
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to registers and SRAMs, mean (ps)
+     - 483.9
+     - 361.1
+     - 291.4
+   * - ``clk`` to registers and SRAMs, range (ps)
+     - 413.8 to 550.2
+     - 307.9 to 419.5
+     - 247.5 to 344.8
+   * - ``clk`` to port registers, mean (ps)
+     - 470.5
+     - 350.5
+     - 282.3
+   * - ``clk`` port registers, largest offset from the mean (ps)
+     - 18.3
+     - 16.5
+     - 17.7
+   * - ``clk`` to SRAM clock pins (ps)
+     - 481.1 to 525.9
+     - 357.6 to 401.8
+     - 287.3 to 330.2
+   * - ``pclk`` to registers, mean (ps)
+     - 103.2
+     - 76.6
+     - 61.4
 
 The port budgets count from the mean arrival at the port registers, so the
 chip balances the fetch unit's and the back end's clocks to that mean. The
-spread at the port registers of revision A's run F5 is larger than the
-specification's skew limit of 53.6 ps about the mean, which is an open item
-of that database; revision B's port registers lie within 28.2 ps of it.
+port registers of both revisions lie inside the specification's skew limit of
+53.6 ps about the mean at every corner; sign-off's own figure, over its own
+set of port registers, is 34.0 to 38.2 ps in revision A and 17.1 to 21.7 ps in
+revision B.
 
 Port budgets
 ============
@@ -367,7 +365,11 @@ the scan ports keep the port budgets of the other ports. No chain ends on the
 first stage of a synchronizer.
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
-10 ns. The chain lengths and the ordering are those of run F6. The project's
+10 ns. The chain lengths and the ordering are those of run F9: chains 0 and 3
+hold 1,270 flip-flops, chains 1, 2, 4, 5 and 6 hold 1,271, and chain 7 holds
+86. Revision A has three lock-up latches (``scan_lockup_2``, ``_3`` and
+``_4``) and revision B one (``scan_lockup_2``), since which chains need one
+follows from each revision's placement. The project's
 scan shift simulation (``make scan-shift``) shifts a pattern through every
 chain of the final netlist.
 
@@ -490,19 +492,17 @@ than 3 ps, or where an arc is found on one side only. The block is timed with
 its derates set aside, as the model is written, and once more as
 constrained, which is shown for comparison only.
 
-On revision B's routed database of run F6 after the ECO, whose port buffers
-stand at their pins, every model agrees with the block within 3 ps: 19 group
-figures each for ``func`` and ``shift`` at SS and FF, the largest difference
-1.2 ps on the clock-to-output of the ``req`` and ``res`` groups at SS. On
-revision A's routed database of run F5 after the ECO of commit 6e9cc83, which
-moved its port buffers to their pins, every model agrees within 0.9 ps. The
-table below is that database before the ECO, whose ``vic_*`` and ``res_*``
-port buffers stood 31 and 8.6 um from their pins.
+On the final databases of run F9 (release 1.0), whose port buffers stand at
+their pins, every model agrees with the block within 3 ps: 19 group figures
+each for ``func`` and ``shift`` at SS and FF, the largest difference 1.9 ps
+in revision A, on the clock-to-output of the ``req`` group at SS, and 1.3 ps
+in revision B, on that of the ``res`` group at SS. The full comparison of each revision is kept with the
+run's record.
 
-Run F5, revision A, routed database before the ECO, mode ``func``, in ps. Each
-figure is the worst of the group's arcs, a diff is the model less the block at
-the arc where they differ most, and the last column is the block at SS as
-constrained, with its derates:
+Run F9, revision A, mode ``func``, in ps. Each figure is the worst of the
+group's arcs, a diff is the model less the block at the arc where they differ
+most, and the last column is the block at SS as constrained, with its
+derates:
 
 .. list-table::
    :header-rows: 1
@@ -519,194 +519,195 @@ constrained, with its derates:
      - Derated SS
    * - ``vic_*``
      - setup
-     - -193.0
-     - -193.0
+     - -67.8
+     - -67.8
      - 0.0
-     - -135.7
-     - -135.7
+     - -97.2
+     - -97.2
      - 0.0
-     - -164.1
+     - -26.7
    * - ``vic_*``
      - hold
-     - 333.1
-     - 333.1
+     - 271.4
+     - 271.4
      - 0.0
-     - 212.8
-     - 212.8
+     - 202.9
+     - 202.9
      - 0.0
-     - 357.7
+     - 304.8
    * - ``vic_*``
      - clock to output
-     - 713.6
-     - 724.3
-     - -13.9
-     - 441.9
-     - 449.4
-     - -7.9
-     - 760.5
-   * - ``req_*``
-     - setup
-     - 40.4
-     - 40.4
-     - 0.0
-     - -0.2
-     - -0.2
-     - 0.0
-     - 80.3
-   * - ``req_*``
-     - hold
-     - 331.0
-     - 331.0
-     - 0.0
-     - 221.0
-     - 221.0
-     - 0.0
-     - 356.2
-   * - ``req_*``
-     - clock to output
-     - 741.5
-     - 742.1
-     - -0.7
-     - 452.9
-     - 453.4
-     - -0.6
-     - 779.2
-   * - ``l1_busy``, ``inst*``
-     - setup
-     - 60.1
-     - 60.1
-     - 0.0
-     - 53.5
-     - 53.5
-     - 0.0
-     - 100.7
-   * - ``l1_busy``, ``inst*``
-     - hold
-     - 271.5
-     - 271.5
-     - 0.0
-     - 172.6
-     - 172.6
-     - 0.0
-     - 297.1
-   * - ``l1_busy``, ``inst*``
-     - clock to output
-     - 770.8
-     - 771.4
-     - -0.8
-     - 427.2
-     - 427.7
-     - -0.6
-     - 810.0
-   * - ``res_*``
-     - setup
-     - -169.9
-     - -169.9
-     - 0.0
-     - -128.0
-     - -128.0
-     - 0.0
-     - -139.9
-   * - ``res_*``
-     - hold
-     - 315.6
-     - 315.6
-     - 0.0
-     - 210.4
-     - 210.4
-     - 0.0
-     - 340.5
-   * - ``res_*``
-     - clock to output
-     - 711.8
-     - 714.5
-     - -3.3
-     - 440.2
-     - 442.1
-     - -2.2
-     - 750.3
-   * - ``apb_*``
-     - setup
-     - 283.3
-     - 283.3
-     - 0.0
-     - 163.3
-     - 163.3
-     - 0.0
-     - 304.1
-   * - ``apb_*``
-     - hold
-     - 49.0
-     - 49.0
-     - 0.0
-     - 34.5
-     - 34.5
-     - 0.0
-     - 55.3
-   * - ``apb_*``
-     - clock to output
-     - 249.8
-     - 250.8
+     - 787.4
+     - 788.7
+     - -1.5
+     - 490.2
+     - 491.2
      - -1.0
-     - 131.0
-     - 131.6
+     - 828.1
+   * - ``req_*``
+     - setup
+     - 50.3
+     - 50.3
+     - 0.0
+     - -0.9
+     - -0.9
+     - 0.0
+     - 93.8
+   * - ``req_*``
+     - hold
+     - 330.5
+     - 330.5
+     - 0.0
+     - 208.7
+     - 208.7
+     - 0.0
+     - 358.6
+   * - ``req_*``
+     - clock to output
+     - 785.8
+     - 787.3
+     - -1.9
+     - 484.8
+     - 485.8
+     - -1.2
+     - 826.7
+   * - ``l1_busy``, ``inst*``
+     - setup
+     - 63.8
+     - 63.8
+     - 0.0
+     - 50.6
+     - 50.6
+     - 0.0
+     - 108.0
+   * - ``l1_busy``, ``inst*``
+     - hold
+     - 289.6
+     - 289.6
+     - 0.0
+     - 180.9
+     - 180.9
+     - 0.0
+     - 318.0
+   * - ``l1_busy``, ``inst*``
+     - clock to output
+     - 771.4
+     - 772.1
      - -0.7
-     - 263.3
+     - 422.3
+     - 422.8
+     - -0.5
+     - 810.7
+   * - ``res_*``
+     - setup
+     - -91.7
+     - -91.7
+     - 0.0
+     - -104.5
+     - -104.5
+     - 0.0
+     - -51.5
+   * - ``res_*``
+     - hold
+     - 284.5
+     - 284.5
+     - 0.0
+     - 206.8
+     - 206.8
+     - 0.0
+     - 317.2
+   * - ``res_*``
+     - clock to output
+     - 783.5
+     - 784.5
+     - -1.2
+     - 486.4
+     - 487.2
+     - -0.8
+     - 823.7
+   * - ``apb_*``
+     - setup
+     - 271.9
+     - 271.9
+     - 0.0
+     - 152.0
+     - 152.0
+     - 0.0
+     - 292.3
+   * - ``apb_*``
+     - hold
+     - 6.1
+     - 6.1
+     - 0.0
+     - 14.0
+     - 14.0
+     - 0.0
+     - 14.5
+   * - ``apb_*``
+     - clock to output
+     - 274.8
+     - 275.6
+     - -0.8
+     - 139.8
+     - 140.3
+     - -0.6
+     - 289.4
    * - scan
      - setup
-     - 32.6
-     - 32.6
+     - 61.5
+     - 61.5
      - 0.0
-     - 9.0
-     - 9.0
+     - 20.7
+     - 20.7
      - 0.0
-     - 41.2
+     - 71.6
    * - scan
      - hold
-     - 350.8
-     - 350.8
+     - 288.6
+     - 288.6
      - 0.0
-     - 216.7
-     - 216.7
+     - 192.7
+     - 192.7
      - 0.0
-     - 372.7
+     - 318.3
    * - scan
      - clock to output
-     - 818.2
-     - 818.8
-     - -0.9
-     - 499.1
-     - 499.6
-     - -0.7
-     - 859.7
+     - 685.8
+     - 686.6
+     - -1.2
+     - 388.1
+     - 388.7
+     - -0.8
+     - 721.0
    * - resets
      - setup
-     - -52.2
-     - -52.2
+     - -56.7
+     - -56.7
      - 0.0
-     - -34.7
-     - -34.7
+     - -36.8
+     - -36.8
      - 0.0
-     - -45.7
+     - -50.4
 
-In mode ``shift`` (same run) setup and hold agree within 0.1 ps too, and the
-clock-to-output differs by the same amounts on the same two outputs. The
-shift models have no arc between ``clk`` and ``scan_in[6:0]`` or
-``scan_out[6:0]``, only those of chain 7 to ``pclk``. OpenSTA leaves the scan
-inputs of the core-clock chains unconstrained in mode ``shift`` on this
-database (``scan_in[0]`` to the SI pin of ``tag_compare/hit_fields[490]``,
-read with the hand-off SDC in sta), and the model check, which times the block
-in the same way, cannot see the gap. Its cause has not been found.
+In mode ``shift`` (same run) setup and hold are the same, and the
+clock-to-output of the ``vic``, ``req`` and ``res`` groups is shorter, with
+differences of at most 1.9 ps. The shift models have arcs from ``clk`` to
+every ``scan_in[6:0]`` and ``scan_out[6:0]`` pin and from ``pclk`` to
+``scan_in[7]`` and ``scan_out[7]``, as read in the Liberty files of run F9.
+The shift models of run F5's database had no ``clk`` arcs to those pins; the
+chains now start and end on leaves without a clock gate, but which change
+brought the arcs back was not traced.
 
-Setup and hold agree within 0.1 ps in every group. The clock-to-output of
-``vic_ready`` is 13.9 ps early in the SS model and 7.9 ps early in the FF one,
-and of ``res_ready`` 3.3 ps early at SS, so the check fails.
-write_timing_model takes the output driver's delay with the block's own wire
-as its only load, then adds the change of the driver's delay from that load
-to the table's load. The chip reads the table at its outside load alone, so
-the driver's delay for the block's wire is left out, and it is largest where
-that wire is longest. Against the block as constrained, with its derates, the models
-are 4 to 50 ps early, which is the derate that they leave out.
+The clock-to-output of a model stays a little early against the block,
+because write_timing_model takes the output driver's delay with the block's
+own wire as its only load and then adds the change of the driver's delay from
+that load to the table's load. The chip reads the table at its outside load
+alone, so the driver's delay for the block's wire is left out, and it is
+largest where that wire is longest. On run F5's database before its ECO, with
+the ``vic_*`` port buffers 31 um from their pins, this made ``vic_ready``
+13.9 ps early; with every port buffer at its pin the error is under 2 ps.
+Against the block as constrained, with its derates, the models are 5 to 50
+ps early in revision A and 5 to 59 ps in revision B, which is the derate that they leave out and the chip applies.
 
 ``make views-tests`` runs each view check on a bad input: the abstract check
 on the abstract before the cut and against the other revision's stripes, the

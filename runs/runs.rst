@@ -261,9 +261,6 @@ record.
      - not run
      - not counted
      - f7_global_route.rst
-
-Pictures of a run are made with ``make place-images`` and ``make run-images
-RUN=NAME`` and kept in ``images/``.
    * - F8
      - revision A
      - make signoff of c72aba8 from a clean clone, SIGNOFF PASS (A with c065010's latch list)
@@ -284,3 +281,26 @@ RUN=NAME`` and kept in ``images/``.
      - 0, LVS clean
      - 8,980.6 routed
      - f8_full_signoff.rst
+   * - F9
+     - revision A
+     - make signoff of 956d24d from a clean clone, SIGNOFF PASS; release 1.0
+     - +17.0
+     - 0
+     - +10.2 ps
+     - 0
+     - 0, LVS clean
+     - 8,988.1 routed
+     - f9_release.rst
+   * - F9
+     - revision B
+     - make signoff of 956d24d from a clean clone, SIGNOFF PASS; release 1.0
+     - +21.8
+     - 0
+     - +10.0 ps
+     - 0
+     - 0, LVS clean
+     - 8,980.6 routed
+     - f9_release.rst
+
+Pictures of a run are made with ``make place-images`` and ``make run-images
+RUN=NAME`` and kept in ``images/``.
