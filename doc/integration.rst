@@ -66,6 +66,15 @@ south edge and block M1 to M4 under them.
 Power feed and bump sites
 =========================
 
+The block's supply pins are its M9 straps, VDD and VSS, 2 um wide, upright
+and running from y = 1.071 um to 125.289 um, each rail's straps 6.144 um
+apart; the LEF abstract gives them as the VDD and VSS pins. Under them, flat
+M8 straps 2 um wide, each rail's 6 um apart, join the M9 straps to the M7
+straps, which stand only between the reserved M7 stripes, and through M6 and
+M5 to the cells' rails on M1 and M2. The chip connects to the block on the M9
+straps alone; the abstract obstructs the whole of M8 over the block, so no
+chip wire crosses it there.
+
 The grid is fed at assumed bump sites on M9. This is an assumption of a
 regular bump pattern, and it is the basis of the static drop figure until the
 chip's bump map is known.
@@ -462,9 +471,9 @@ The abstract is written with whole layers obstructed and then cut by
 floorplan free (33 stripes of 2.048 um every 6.144 um from x = 3.056 um in
 revision A, 31 in revision B). The script fails if any M7 shape of the
 abstract enters a stripe, or if the stripes differ from the M7 routing
-blockages of the database. As write_abstract_lef writes it, the obstruction
-on M4 and M5 covers the pin shapes too, and the abstract has not been tried in
-a chip-level route.
+blockages of the database. As write_abstract_lef writes it, the obstructions
+on M4 and M5 cover the signal pin shapes too, and the one on M9 the supply
+pins, and the abstract has not been tried in a chip-level route.
 
 ASAP7 has one set of extraction rules, so there is a single RC corner and one
 SPEF for SS and FF.

@@ -171,7 +171,8 @@ are the limits of what was run and the weaknesses known:
   drop, is an estimate. The memory's own views must replace the model at the chip level.
 - Static drop is computed from assumed bump sites on M9 (`doc/integration.rst`, power feed); the
   chip's bump map must confirm them.
-- The abstract has not been tried in a chip-level route, and the timing models were read back
+- The abstract, whose whole-layer obstructions cover the pin shapes on M4, M5 and M9 too, has not
+  been tried in a chip-level route, and the timing models were read back
   only by the project's model check, not into a chip-level timing run.
 - The two detailed routes of `make signoff` side by side held 46 GB in run F9, close to the
   machine's 48 GB; a swap file was kept in reserve and not used.
