@@ -66,7 +66,8 @@ The own checks of the run passed on both levels: views and their bad-input tests
 through all eight chains, the four-state reset simulations of both netlists and of the RTL, the
 clock report, and `make check-layout` with revision B's boundary check (519 north, west and south
 pins at revision A's rectangles, 94.99% of A's width, nothing in the 10.098 um strip). The figures
-are those of the table above. No check is waived or unmet. The status lines of both release runs
+are those of the table above. No check is unmet; the one waiver is the GDS check's, of the
+SRAM's missing layout, below. The status lines of both release runs
 are in `runs/release_1.0_reva.txt` and `runs/release_1.0_revb.txt`.
 
 The hand-off views are built by `make views REV=a` and `REV=b` and are not committed; their
