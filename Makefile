@@ -189,6 +189,7 @@ VIEWS_DIR := $(CURDIR)/build/views/rev$(REV)
 VIEWS_WORK := $(CURDIR)/build/views/work_rev$(REV)
 ORFS_VIEWS := $(ORFS_ECO) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 VIEWS_CORNERS := slow:ss fast:ff
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
@@ -205,7 +206,7 @@ views:
 		done; \
 	done
 	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout > /dev/null
-	$(PYTHON) scripts/abstract_lef.py $(VIEWS_WORK)/pombal_btb_bloated.lef --revision $(REV) \
+	$(PYTHON) scripts/abstract_lef.py $(VIEWS_WORK)/pombal_btb_bloated.lef --revision $(REV) --tech-lef $(KIT_TECH_LEF) \
 		--blockages $(VIEWS_WORK)/m7_blockages.csv --out $(VIEWS_DIR)/pombal_btb.lef
 	models=PASS; gds=PASS; \
 	$(MAKE) --no-print-directory check-models || models=FAIL; \
@@ -235,7 +236,7 @@ check-models:
 
 # the view checks, each on a bad input as well as on the views: make views first
 views-tests:
-	scripts/test_views.sh $(VIEWS_DIR) $(VIEWS_WORK) $(REV)
+	scripts/test_views.sh $(VIEWS_DIR) $(VIEWS_WORK) $(REV) $(KIT_TECH_LEF)
 
 # gate-level simulations of a netlist or database: a pattern through every scan chain, and the
 # control outputs known after a four-state reset; the RTL's reset run goes through Yosys

@@ -431,8 +431,8 @@ folder. Views are never committed.
    * - LEF abstract
      - ``pombal_btb.lef``
      - Outline, signal pins on M4 and M5, VDD and VSS on M9, and an
-       obstruction over the whole of every layer that the block uses, with
-       the reserved M7 tracks cut out
+       obstruction over every layer that the block uses, with the reserved
+       M7 tracks and the way into each pin cut out
    * - Timing model
      - ``lib/pombal_btb_MODE_CORNER.lib``
      - Liberty model for ``func`` and ``shift`` at SS and FF, each written in
@@ -467,13 +467,28 @@ alone. The check then reports the waiver and still fails on a missing macro
 cell or a placement count that differs from the database.
 
 The abstract is written with whole layers obstructed and then cut by
-``scripts/abstract_lef.py``, which leaves the reserved M7 stripes of the
-floorplan free (33 stripes of 2.048 um every 6.144 um from x = 3.056 um in
-revision A, 31 in revision B). The script fails if any M7 shape of the
-abstract enters a stripe, or if the stripes differ from the M7 routing
-blockages of the database. As write_abstract_lef writes it, the obstructions
-on M4 and M5 cover the signal pin shapes too, and the one on M9 the supply
-pins, and the abstract has not been tried in a chip-level route.
+``scripts/abstract_lef.py`` in three ways:
+
+- The reserved M7 stripes of the floorplan are left free (33 stripes of
+  2.048 um every 6.144 um from x = 3.056 um in revision A, 31 in revision B).
+- Around each signal pin the obstruction is cut back by the largest spacing
+  that the kit's technology LEF gives the pin's layer, 0.072 um on M4 and M5
+  (wide metal), and opened to the block edge along the layer, so that a chip
+  router enters the pin from outside on its own layer (M5 on the north and
+  south edges, M4 on the west edge). Each cut is 0.168 um wide and 0.168 um
+  deep.
+- Each VDD and VSS strap on M9 is cleared by 1 um, the M9 spacing of wide
+  metal with a long parallel run, over the full height of the block, so that
+  the chip's M9 straps lie over the block's straps and join them. The block
+  has no other M9 shape, and the 1.072 um gaps between its straps are too
+  narrow for any other M9 wire beside 2 um straps, so only a strip at the west
+  edge keeps its M9 obstruction.
+
+The script fails if any M7 shape of the abstract enters a stripe, if the
+stripes differ from the M7 routing blockages of the database, or if any
+obstruction overlaps or comes within its layer's spacing of a pin shape or of
+the pin's way to the edge. Release 1.0's abstract, whose obstructions covered
+every pin on M4, M5 and M9, fails the last rule on all 521 pins.
 
 ASAP7 has one set of extraction rules, so there is a single RC corner and one
 SPEF for SS and FF.

@@ -3,6 +3,7 @@ set -u
 views=$1
 work=$2
 revision=$3
+tech_lef=$4
 cases=$work/tests
 rm -rf "$cases"
 mkdir -p "$cases"
@@ -24,14 +25,46 @@ expect() {
   fi
 }
 
-# abstract: the bloated one obstructs the reserved stripes
+# abstract: the bloated one obstructs the reserved stripes and the pins, and release 1.0's cut only the stripes
 expect fail "abstract check on the bloated abstract" \
-  python3 scripts/abstract_lef.py "$work/pombal_btb_bloated.lef" --revision "$revision"
+  python3 scripts/abstract_lef.py "$work/pombal_btb_bloated.lef" --revision "$revision" --tech-lef "$tech_lef"
+python3 - "$work/pombal_btb_bloated.lef" "$revision" "$cases/stripes_only.lef" <<'PYTHON'
+import sys
+from pathlib import Path
+sys.path.insert(0, "scripts")
+import abstract_lef
+text = Path(sys.argv[1]).read_text()
+body, rects = abstract_lef.obstruction_rects(text)
+rects = abstract_lef.cut(rects, abstract_lef.planned_stripes(sys.argv[2]))
+Path(sys.argv[3]).write_text(text[:body.start()] + abstract_lef.write_obstructions(rects) + text[body.end():])
+PYTHON
+expect fail "abstract check on the stripes cut alone" \
+  python3 scripts/abstract_lef.py "$cases/stripes_only.lef" --revision "$revision" --tech-lef "$tech_lef"
 expect pass "abstract check on the delivered abstract" \
-  python3 scripts/abstract_lef.py "$views/pombal_btb.lef" --revision "$revision" --blockages "$work/m7_blockages.csv"
+  python3 scripts/abstract_lef.py "$views/pombal_btb.lef" --revision "$revision" --tech-lef "$tech_lef" \
+  --blockages "$work/m7_blockages.csv"
 expect fail "abstract check against the other revision's stripes" \
   python3 scripts/abstract_lef.py "$views/pombal_btb.lef" --revision "$([ "$revision" = a ] && echo b || echo a)" \
-  --blockages "$work/m7_blockages.csv"
+  --tech-lef "$tech_lef" --blockages "$work/m7_blockages.csv"
+
+# abstract: one pin shape on each pin layer moved under the obstruction beside it
+for layer in M4 M5 M9; do
+  python3 - "$views/pombal_btb.lef" "$layer" "$cases/moved_$layer.lef" <<'PYTHON'
+import re
+import sys
+from pathlib import Path
+text = Path(sys.argv[1]).read_text()
+pattern = rf"(LAYER {sys.argv[2]} ;\s+RECT\s+)([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)"
+found = next(re.finditer(pattern, text[:text.index("  OBS")]))
+values = [float(value) for value in found.groups()[1:]]
+shift = {"M5": 0.04, "M9": 0.5 - values[0]}.get(sys.argv[2], 0.0)
+lift = 0.04 if sys.argv[2] == "M4" else 0.0
+moved = f"{values[0] + shift:g} {values[1] + lift:g} {values[2] + shift:g} {values[3] + lift:g}"
+Path(sys.argv[3]).write_text(text[:found.start(2)] + moved + text[found.end(5):])
+PYTHON
+  expect fail "abstract check with a $layer pin moved against its obstruction" \
+    python3 scripts/abstract_lef.py "$cases/moved_$layer.lef" --revision "$revision" --tech-lef "$tech_lef"
+done
 
 # timing models: each corner's block figures against the other corner's model
 for mode in func shift; do

@@ -13,10 +13,14 @@ Built by make views REV={revision} from {results}.
 Layout. {name}.gds is the flow's final GDS, streamed with the kit's layer map. {gds}
 
 Abstract. {name}.lef gives the outline, the signal pins on M4 and M5, VDD and VSS on M9, and
-an obstruction over the whole of every layer that the block uses, except on M7, where the
-reserved tracks ({stripes}) are left free for the chip's buses. abstract_lef.py checks that no
-M7 shape of the abstract enters a reserved stripe, and that the stripes are the database's M7
-routing blockages.
+an obstruction over every layer that the block uses, with three kinds of opening. On M7 the
+reserved tracks ({stripes}) are left free for the chip's buses. Around each signal pin the
+obstruction is cut back by the layer's largest spacing (0.072 um on M4 and M5) and opened to the
+block edge along the pin's layer, so that the chip routes into the pin from outside. Each VDD
+and VSS strap on M9 is cleared by 1 um, the M9 spacing of wide metal, over the block's full
+height, so that the chip's M9 straps lie over them. abstract_lef.py checks that no M7 shape
+enters a reserved stripe, that the stripes are the database's M7 routing blockages, and that no
+obstruction comes within its layer's spacing of a pin shape or of the pin's way to the edge.
 
 Timing models. One Liberty model for each mode (func, shift) and corner (ss, ff), each written
 in an OpenROAD session with that corner alone, from the mode's SDC without its driving cells.
