@@ -44,7 +44,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
 .PHONY: help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
-	check-floorplan check-boundary check-boundary-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
+	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
 	@echo "make model                             reference model's unit tests"
@@ -64,6 +64,9 @@ help:
 	@echo "make views [REV=a|b]                   GDS, LEF, Liberty, netlist, SPEF, SDC and pins in build/views"
 	@echo "make check-models [REV=a|b]            each timing model against the block's own timing"
 	@echo "make views-tests [REV=a|b]             the view checks on bad inputs"
+	@echo "make integration-trial [REV=a|b]       a chip-level top with the abstract, routed and checked"
+	@echo "make trial-tests [REV=a|b]             the trial checks on bad copies of the routed trial"
+	@echo "make trial-timing [REV=a|b]            the trial top timed with the models against flat timing"
 	@echo "make scan-shift|reset-sim [REV=a|b]    scan shift and four-state reset simulations of 6_final.v"
 	@echo "make signoff                           both levels from the checkout, signoff run, own checks"
 	@echo "make place-images [REV=a|b]            cells, density, congestion and supply pictures"
@@ -158,7 +161,7 @@ eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/vt_swap.tcl flow/hold_eco.tcl flow/eco_edits.tcl \
-		flow/port_buffers.tcl flow/scan_procs.tcl
+		flow/port_buffers.tcl flow/scan_procs.tcl flow/eco_route.py
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_swap_in.odb
@@ -193,7 +196,7 @@ KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/lib $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/lib $(VIEWS_WORK)/lib
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/pombal_btb.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/pombal_btb.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/pombal_btb.spef
@@ -208,6 +211,9 @@ views:
 	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout > /dev/null
 	$(PYTHON) scripts/abstract_lef.py $(VIEWS_WORK)/pombal_btb_bloated.lef --revision $(REV) --tech-lef $(KIT_TECH_LEF) \
 		--blockages $(VIEWS_WORK)/m7_blockages.csv --out $(VIEWS_DIR)/pombal_btb.lef
+	FLOW_HOME=$(FLOW_HOME) PYTHON=$(PYTHON) TRIAL_JOBS=4 scripts/model_views.sh $(REV) $(VIEWS_DIR) $(VIEWS_WORK) \
+		| tee $(VIEWS_WORK)/model_views.txt
+	cp $(VIEWS_WORK)/reference/comparison.txt $(VIEWS_DIR)/model_standin_check.txt
 	models=PASS; gds=PASS; \
 	$(MAKE) --no-print-directory check-models || models=FAIL; \
 	$(PYTHON) scripts/check_gds.py $(VIEWS_DIR)/pombal_btb.gds --top pombal_btb --macros $(VIEWS_WORK)/macros.txt \
@@ -226,9 +232,9 @@ check-models:
 			$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/scripts/check_models.tcl \
 				RUN_LOG_NAME_STEM=7_check_models_$${mode}_$${pair%:*} VIEWS_MODE=$$mode CORNERS=$${pair%:*} \
 				CHECK_OUT=$(VIEWS_WORK)/block_$${mode}_$${pair%:*}.csv > /dev/null || exit 1; \
-			$(PYTHON) scripts/check_models.py --model $(VIEWS_DIR)/lib/pombal_btb_$${mode}_$${pair#*:}.lib \
+			$(PYTHON) scripts/check_models.py --model $(VIEWS_WORK)/lib/pombal_btb_$${mode}_$${pair#*:}.lib \
 				--block $(VIEWS_WORK)/block_$${mode}_$${pair%:*}.csv --sdc $(VIEWS_DIR)/constraints/$$mode.sdc \
-				--title "pombal_btb_$${mode}_$${pair#*:}.lib against the routed block at $${pair%:*}, mode $$mode" \
+				--title "raw pombal_btb_$${mode}_$${pair#*:}.lib (write_timing_model) against the routed block at $${pair%:*}, mode $$mode" \
 				--out $(VIEWS_DIR)/model_check.txt || status=1; \
 		done; \
 	done; \
@@ -237,6 +243,26 @@ check-models:
 # the view checks, each on a bad input as well as on the views: make views first
 views-tests:
 	scripts/test_views.sh $(VIEWS_DIR) $(VIEWS_WORK) $(REV) $(KIT_TECH_LEF)
+	tests/trial_timing/run.sh $(REV) $(VIEWS_DIR) $(VIEWS_WORK)/reference
+	tests/trial_timing/corrections.sh $(VIEWS_WORK)/lib $(VIEWS_WORK)/reference
+
+# chip-level trial of the views: a top that holds the abstract with its ports, the buses over the
+# reserved M7 stripes and a grid on M8 and M9, routed on a pinned thread count, then timed in both
+# modes at SS and FF with the timing models and flat; make views first
+TRIAL_DIR := $(CURDIR)/build/trial/rev$(REV)
+TRIAL_THREADS ?= 4
+integration-trial:
+	THREADS=$(TRIAL_THREADS) scripts/integration_trial.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR)
+	THREADS=$(TRIAL_THREADS) openroad -python -exit -no_splash scripts/check_trial.py $(TRIAL_DIR) --revision $(REV) \
+		--views $(VIEWS_DIR) --drc-work $(TRIAL_DIR)_drc | tee $(TRIAL_DIR)/check.txt
+
+# the trial checks on bad copies of the routed trial, each must fail: make integration-trial first
+trial-tests:
+	openroad -python -exit -no_splash tests/trial/negative.py $(TRIAL_DIR) --revision $(REV) --views $(VIEWS_DIR) \
+		--drc-work $(TRIAL_DIR)_drc --work $(CURDIR)/build/trial_negative/rev$(REV)
+
+trial-timing:
+	scripts/trial_timing.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR) $(CURDIR)/build/trial_timing/rev$(REV)
 
 # gate-level simulations of a netlist or database: a pattern through every scan chain, and the
 # control outputs known after a four-state reset; the RTL's reset run goes through Yosys

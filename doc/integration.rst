@@ -433,11 +433,11 @@ folder. Views are never committed.
      - Outline, signal pins on M4 and M5, VDD and VSS on M9, and an
        obstruction over every layer that the block uses, with the reserved
        M7 tracks and the way into each pin cut out
-   * - Timing model
-     - ``lib/pombal_btb_MODE_CORNER.lib``
-     - Liberty model for ``func`` and ``shift`` at SS and FF, each written in
-       a session with its corner alone, from the mode's SDC without driving
-       cells
+   * - Timing models
+     - ``lib/pombal_btb_MODE_CORNER_late.lib``,
+       ``lib/pombal_btb_MODE_CORNER_early.lib``
+     - Late (setup) and early (hold) Liberty models for ``func`` and
+       ``shift`` at SS and FF, with the block's on-chip variation
    * - Netlist
      - ``pombal_btb.v``
      - Flat Verilog netlist with scan
@@ -452,9 +452,11 @@ folder. Views are never committed.
      - ``pombal_btb_pins.csv``
      - Pin, direction, layer, centre and rectangle in um of every signal pin
        shape of the final database
-   * - Model check
-     - ``model_check.txt``
-     - Each timing model against the block's own timing
+   * - Model checks
+     - ``model_check.txt``, ``model_standin_check.txt``
+     - The write_timing_model models against the block's own timing, and
+       the late and early models against flat timing behind the block's
+       ports
    * - Notes
      - ``README.txt``
      - Source folder, file sizes and the outcome of each check
@@ -493,18 +495,62 @@ every pin on M4, M5 and M9, fails the last rule on all 521 pins.
 ASAP7 has one set of extraction rules, so there is a single RC corner and one
 SPEF for SS and FF.
 
-write_timing_model sets the port delays, port loads and timing derates aside,
-so the models carry no on-chip variation derate and the chip applies its own.
-The clock-to-output arcs are the latest arrival only, so a hold check at the
-receiving side that uses them is optimistic by the spread between the
-earliest and latest clock-to-output. The models were read back only by the
-model check, not into a chip-level timing run.
+Timing models
+-------------
+
+The chip times the block with two Liberty models for each mode and corner.
+The late model gives the latest clock-to-output and serves setup, and the
+early model gives the earliest and serves hold. OpenSTA reads them in one
+session::
+
+    read_liberty -max pombal_btb_func_ss_late.lib
+    read_liberty -min pombal_btb_func_ss_early.lib
+
+Both carry the block's own on-chip variation derates, so the chip sets no
+derate on the block's cell::
+
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */pombal_btb]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */pombal_btb]
+
+Each pair starts from OpenSTA's write_timing_model, run in a session with
+that corner alone from the mode's SDC without its driving cells, since the
+model would otherwise count the clock port's driver into every arc. That model
+leaves out the derates, because write_timing_model sets them aside, and its
+clock-to-output is the latest arrival only. On the trial top below, input
+setup read 20 to 45 ps optimistic at SS against flat timing, and output hold
+up to 147 ps optimistic on ``res_ready``, whose earliest path starts at the
+reset synchronizer.
+
+``scripts/model_views.sh`` therefore times the block behind its own ports
+twice, flat and with the write_timing_model model, in the trial's constraints
+(BUFx2 drivers, 10 fF loads, the port budgets, and each clock reaching its
+pin early by the block's insertion delay), and ``scripts/model_corrections.py``
+moves each pin's arcs by the difference in worst slack. Setup and recovery
+tables take the input setup difference, hold and removal tables the input
+hold difference, the late model's clock-to-output the output setup
+difference, and the early model's clock-to-output the output hold difference.
+Transition tables are left as written. The models so equal flat timing at that
+drive and load, and keep write_timing_model's dependence on the output load.
+Their check tables are scalar, so a slower transition at a pin than a BUFx2
+gives is not followed.
+
+The func models have no arc from ``rst_n`` to the ready outputs. In func the
+bypass path is cut by ``test_mode`` and the asynchronous path runs through a
+synchronizer's clear-to-output arc, which OpenSTA leaves out by default, in
+the block's own timing in OpenSTA too. With those arcs enabled, on the
+databases of run F9, ``res_ready`` falls at SS 448.5 ps after ``rst_n`` in
+revision A and 426.4 ps in revision B, within its 482 ps, and ``req_ready``
+and ``vic_ready`` by 452.6 ps, within their 642 ps. The
+``rst_n`` and ``presetn`` arcs of the models hold only under the block's own
+form of their constraint, ``set_max_delay -ignore_clock_latency``.
 
 Model check
 -----------
 
-``make check-models`` times the routed block at each corner, one corner a
-session, from the mode's SDC without driving cells and port delays. An input
+``make check-models`` holds each write_timing_model model, from which the late
+and early models start, to the block's own timing. It times the routed block
+at each corner, one corner a session, from the mode's SDC without driving
+cells and port delays. An input
 is given zero delay from the ideal edge of each clock that captures it, and
 its setup and hold are counted as in write_timing_model: the data arrival,
 less the capture clock delay, plus the register's check margin. The

@@ -17,4 +17,5 @@ read_sdc $::env(VIEWS_WORK)/${mode}_model.sdc
 # report before it put the derates back into them (27 ps on apb_pready at SS, run F5 revision A).
 set scene $::env(CORNERS)
 set name $::env(DESIGN_NAME)_${mode}_[dict get {slow ss fast ff} $scene]
-write_timing_model -scene $scene -library_name $name $::env(VIEWS_DIR)/lib/$name.lib
+# raw model; scripts/model_views.sh moves its arcs to the block's flat timing as the late and early models
+write_timing_model -scene $scene -library_name $name $::env(VIEWS_WORK)/lib/$name.lib

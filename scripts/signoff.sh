@@ -33,11 +33,6 @@ signoff_level() {
   signoff run signoff/pombal_btb_rev$1.toml -j 4 --record --out build/signoff/full_rev$1
 }
 
-# ECO and sign-off of one routed level
-finish_level() {
-  make eco REV=$1 NUM_CORES=$half && signoff_level $1
-}
-
 # revision B takes revision A's netlist, so A is synthesized first
 step synth make synth REV=a NUM_CORES=$cores
 
@@ -61,18 +56,46 @@ step_after() {
   fi
 }
 
-step_after route_a finish_a finish_level a &
-step_after route_b finish_b finish_level b
-wait
-
-# views after sign-off, so that a failing view check leaves the sign-off run standing
-for rev in a b; do
+# the views, the chip-level trial, which needs them, and its tests
+handoff() {
+  local rev=$1
   step views_$rev make views REV=$rev NUM_CORES=4
-  step views_tests_$rev make views-tests REV=$rev
+  step_after views_$rev views_tests_$rev make views-tests REV=$rev &
+  step_after views_$rev trial_$rev make integration-trial REV=$rev TRIAL_THREADS=4
+  step_after trial_$rev trial_timing_$rev make trial-timing REV=$rev &
+  step_after trial_$rev trial_tests_$rev make trial-tests REV=$rev
+  wait
+}
+
+gate_checks() {
+  local rev=$1
   step scan_shift_$rev make scan-shift REV=$rev
   step reset_sim_$rev scripts/reset_sim.sh $(results $rev)/6_final.v build/gatesim/reset_sim_rev$rev
   step clock_report_$rev make clock-report REV=$rev
-done
+}
+
+# the ECO, then the whole sign-off run beside the views, the trial and the gate-level checks
+finish_level() {
+  local rev=$1
+  step_after route_$rev eco_$rev make eco REV=$rev NUM_CORES=$half
+  if [ "$(cat "$out/eco_$rev.status")" != pass ]; then
+    for name in signoff views views_tests trial trial_timing trial_tests scan_shift reset_sim clock_report; do
+      echo "FAIL ${name}_$rev (not run: eco_$rev failed)"
+      echo fail > "$out/${name}_$rev.status"
+    done
+    return
+  fi
+  step signoff_$rev signoff_level $rev &
+  handoff $rev &
+  gate_checks $rev
+  wait
+}
+
+finish_level a &
+sleep 10
+finish_level b
+wait
+
 step reset_sim_rtl scripts/reset_sim.sh --rtl
 step layout_checks make check-layout
 

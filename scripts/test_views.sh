@@ -69,14 +69,14 @@ done
 # timing models: each corner's block figures against the other corner's model
 for mode in func shift; do
   expect fail "$mode model at FF against the block at SS" \
-    python3 scripts/check_models.py --model "$views/lib/pombal_btb_${mode}_ff.lib" --block "$work/block_${mode}_slow.csv" \
+    python3 scripts/check_models.py --model "$work/lib/pombal_btb_${mode}_ff.lib" --block "$work/block_${mode}_slow.csv" \
     --sdc "$views/constraints/$mode.sdc" --title "$mode, FF model against the block at SS"
   expect fail "$mode model at SS against the block at FF" \
-    python3 scripts/check_models.py --model "$views/lib/pombal_btb_${mode}_ss.lib" --block "$work/block_${mode}_fast.csv" \
+    python3 scripts/check_models.py --model "$work/lib/pombal_btb_${mode}_ss.lib" --block "$work/block_${mode}_fast.csv" \
     --sdc "$views/constraints/$mode.sdc" --title "$mode, SS model against the block at FF"
 done
 expect fail "func model at SS against the shift block at SS" \
-  python3 scripts/check_models.py --model "$views/lib/pombal_btb_func_ss.lib" --block "$work/block_shift_slow.csv" \
+  python3 scripts/check_models.py --model "$work/lib/pombal_btb_func_ss.lib" --block "$work/block_shift_slow.csv" \
   --sdc "$views/constraints/shift.sdc" --title "func model against the shift block"
 
 # GDS: a macro cell without shapes, then one with a shape

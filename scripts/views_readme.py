@@ -22,13 +22,19 @@ height, so that the chip's M9 straps lie over them. abstract_lef.py checks that 
 enters a reserved stripe, that the stripes are the database's M7 routing blockages, and that no
 obstruction comes within its layer's spacing of a pin shape or of the pin's way to the edge.
 
-Timing models. One Liberty model for each mode (func, shift) and corner (ss, ff), each written
-in an OpenROAD session with that corner alone, from the mode's SDC without its driving cells.
-write_timing_model sets the port delays, port loads and timing derates aside, so the models
-carry no on-chip variation derate and the chip applies its own. Clock-to-output arcs are the
-latest arrival only, so a hold check at the receiver that uses them is optimistic by the
-difference between the latest and earliest clock-to-output. model_check.txt compares each
-model with the routed block's own timing.
+Timing models. Two Liberty models for each mode (func, shift) and corner (ss, ff): the late
+model lib/{name}_MODE_CORNER_late.lib for setup and the early model _early.lib for hold, which
+the chip reads with read_liberty -max and -min. Each starts from OpenSTA's write_timing_model,
+written in a session with that corner alone from the mode's SDC without its driving cells, which
+leaves out the block's on-chip variation derates and gives only the latest clock-to-output.
+model_views.sh then times the block behind its own ports (BUFx2 drivers, 10 fF loads, each clock
+at its pin early by the block's insertion delay) flat and with that model, and moves each pin's
+arcs by the difference in worst slack: setup and recovery, hold and removal, clock-to-output in
+the late model from the latest arrival and in the early model from the earliest. The models so
+carry the block's derates, and the chip sets no derate on the block's cell. They are exact at that
+drive and load, and the check tables are scalar, so a slower transition at a pin is not followed.
+model_standin_check.txt gives the reference comparison, and model_check.txt compares each
+write_timing_model model with the routed block's own timing.
 
 Parasitics. {name}.spef is the flow's final extraction with the kit's one set of extraction
 rules. ASAP7 has a single RC corner, so the same SPEF serves SS and FF.

@@ -1,0 +1,309 @@
+set project [file normalize [file join [file dirname [info script]] ..]]
+set step $::env(TRIAL_STEP)
+set mode $::env(TRIAL_MODE)
+set corner $::env(TRIAL_CORNER)
+set views $::env(TRIAL_VIEWS)
+set out $::env(TRIAL_OUT)
+set started [clock milliseconds]
+
+proc fail {text} {
+  puts "FAIL trial timing: $text"
+  exit 1
+}
+
+proc ps {value} {
+  format %.1f $value
+}
+
+foreach name [list $views/pombal_btb.v $views/pombal_btb.spef $project/constraints/$mode.sdc] {
+  if {![file exists $name]} {
+    fail "$name not found"
+  }
+}
+
+# libraries of the corner; the model runs read the block's late model for max and its early model for min
+foreach library $::env(TRIAL_LIBS) {
+  if {![file exists $library]} {
+    fail "$library not found"
+  }
+  read_liberty $library
+}
+if {$step in {model raw}} {
+  set late $::env(TRIAL_MODEL_LATE)
+  set early $::env(TRIAL_MODEL_EARLY)
+  foreach model [list $late $early] {
+    if {![file exists $model]} {
+      fail "$model not found"
+    }
+  }
+  if {$late eq $early} {
+    read_liberty $late
+  } else {
+    read_liberty -max $late
+    read_liberty -min $early
+  }
+}
+
+# the block alone, to find the insertion delay that the top's clocks must allow for
+if {$step eq "arrival"} {
+  read_verilog $views/pombal_btb.v
+  link_design pombal_btb
+  read_spef $views/pombal_btb.spef
+  set ::clock_tree_built 1
+  read_sdc $project/constraints/$mode.sdc
+
+  # port registers as the clock report takes them
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $pin is_register_clock]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+
+  # The sign-off procedures give each register the midpoint of its early and late latency. In sta
+  # they cannot tell a macro from a register, so the SRAMs are named to leave them out.
+  set latencies [::clock_arrival::latencies {fakeram_256x64}]
+  set result [open $out/arrival_${mode}_$corner.tcl w]
+  foreach clock {core_clk apb_clk} {
+    set all {}
+    set ports {}
+    set late {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set value [expr {[lindex [dict values $corners] 0] * 1e12}]
+      lappend all $value
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend ports $value
+        set vertex [lindex [$pin vertices] 0]
+        set times [::clock_arrival::edges $vertex [::clock_arrival::active_edge $vertex] max]
+        lappend late [expr {[tcl::mathfunc::max {*}[dict values $times]] * 1e12}]
+      }
+    }
+    if {![llength $ports]} {
+      fail "no port register on $clock"
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set port_mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
+    set signoff_mean [mean_clock_arrival $clock]
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    puts "arrival $mode $corner $clock: port registers [ps $port_mean] ps over [llength $ports] (late [ps $late_mean] ps),\
+      registers [ps $register_mean] ps over [llength $all], mean_clock_arrival [ps $signoff_mean] ps"
+    puts $result "set arrival($clock,ports) $port_mean"
+    puts $result "set arrival($clock,registers) $register_mean"
+    puts $result "set arrival($clock,signoff) $signoff_mean"
+    puts $result "set arrival($clock,port_count) [llength $ports]"
+    puts $result "set arrival($clock,ports_late) $late_mean"
+  }
+  close $result
+  puts "session arrival $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+  exit 0
+}
+
+# trial top, with the block as a model or as its own netlist
+set trial $::env(TRIAL_NETLIST)
+if {$step eq "flat"} {
+  read_verilog $views/pombal_btb.v
+}
+read_verilog $trial
+link_design pombal_btb_trial
+if {$step eq "flat"} {
+  read_spef -path u_block $views/pombal_btb.spef
+}
+set top_spef $::env(TRIAL_SPEF)
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+
+# insertion delay from the block's own session
+source $out/arrival_${mode}_$corner.tcl
+set core_insertion $arrival(core_clk,ports)
+set apb_insertion $arrival(apb_clk,registers)
+read_sdc $::env(TRIAL_SDC)
+
+set groups {
+  fetch_inputs {input {req_valid req_addr* l1_busy* vic_valid vic_entry*}}
+  fetch_outputs {output {req_ready vic_ready inst0_valid inst0_entry* inst1_valid inst1_entry*}}
+  backend_inputs {input {res_valid res_entry*}}
+  backend_outputs {output {res_ready}}
+  apb_inputs {input {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
+  apb_outputs {output {apb_prdata* apb_pready apb_pslverr}}
+  scan_inputs {input {scan_in*}}
+  scan_outputs {output {scan_out*}}
+  resets {input {rst_n presetn}}
+}
+
+# worst slack of every path from or to the group's ports, in ps, or "none"
+proc worst {direction ports side} {
+  set side_flag [expr {$side eq "setup" ? "max" : "min"}]
+  set way [expr {$direction eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $way $ports -path_delay $side_flag -group_path_count 1 -endpoint_path_count 1]
+  set slack ""
+  foreach path $paths {
+    set value [expr {[$path slack] * 1e12}]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return [expr {$slack eq "" ? "none" : [format %.3f $slack]}]
+}
+
+proc measure {basis} {
+  upvar #0 groups groups step step mode mode corner corner rows rows
+  foreach {group entry} $groups {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns]
+    foreach side {setup hold} {
+      lappend rows [list $step $basis $mode $corner $group $side [worst $direction $ports $side]]
+    }
+  }
+}
+
+# one path each way, with the clock expanded, to show how the source latency meets the port delays
+set reports $out/paths_${step}_${mode}_$corner.txt
+report_checks -from [get_ports {req_valid}] -path_delay min_max -format full_clock_expanded -digits 1 > $reports
+report_checks -to [get_ports {req_ready}] -path_delay min_max -format full_clock_expanded -digits 1 >> $reports
+report_checks -from [get_ports {rst_n}] -path_delay max -format full_clock_expanded -digits 1 >> $reports
+
+set rows {}
+measure constrained
+
+# hold between the block's own registers and SRAMs, flat only
+if {$step eq "flat"} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_block/* [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  if {![llength $registers]} {
+    fail "no register found in u_block"
+  }
+  set paths [find_timing_paths -from $registers -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+               -sort_by_slack]
+  set slack ""
+  foreach path $paths {
+    set endpoint [get_full_name [$path pin]]
+    if {![string match u_block/* $endpoint]} {
+      continue
+    }
+    set value [expr {[$path slack] * 1e12}]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+      set worst_endpoint $endpoint
+    }
+  }
+  if {$slack eq ""} {
+    fail "no hold path between the block's registers"
+  }
+  puts "inside the block: worst hold [ps $slack] ps at $worst_endpoint"
+  lappend rows [list $step constrained $mode $corner inside_block hold [format %.3f $slack]]
+  report_checks -to [get_pins $worst_endpoint] -path_delay min -format full_clock_expanded -digits 1 >> $reports
+}
+
+# worst slack at each block pin by check kind, for the model corrections
+# An output's reset paths are kept apart from its clocked paths, and a reset's paths to outputs from
+# those to the registers, because each lands on an arc of its own in the model.
+proc worst_by_start {paths} {
+  set found {}
+  foreach path $paths {
+    set start [get_full_name [lindex [[$path path] pins] end]]
+    set value [expr {[$path slack] * 1e12}]
+    if {![dict exists $found $start] || $value < [dict get $found $start]} {
+      dict set found $start $value
+    }
+  }
+  return $found
+}
+
+proc measure_pins {file} {
+  set resets {rst_n presetn}
+  set constants {scan_en test_mode}
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set rows {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clocks || $name in $constants || $name in $resets} {
+      continue
+    }
+    # an input that reaches nothing still reads a slack in the flat run
+    set reached [llength [get_fanout -from $port -flat -endpoints_only]]
+    foreach {kind property} {input_setup slack_max input_hold slack_min} {
+      set value [get_property $port $property]
+      if {!$reached || ![string is double -strict $value] || abs($value) > 1e20} {
+        set value none
+      }
+      lappend rows [list $name $kind {} $value]
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach {kind side} {output_setup max output_hold min} {
+      set worst ""
+      dict for {start value} [worst_by_start [find_timing_paths -to $port -path_delay $side \
+                                                -group_path_count 20 -endpoint_path_count 20]] {
+        if {$start in $resets} {
+          continue
+        }
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
+      }
+      lappend rows [list $name $kind {} [expr {$worst eq "" ? "none" : $worst}]]
+    }
+  }
+  foreach name $resets {
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set end [get_full_name [$path pin]]
+      set value [expr {[$path slack] * 1e12}]
+      if {[string first / $end] < 0} {
+        lappend rows [list $end reset_output $name $value]
+        continue
+      }
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    lappend rows [list $name reset {} [expr {$worst eq "" ? "none" : $worst}]]
+  }
+  set result [open $file w]
+  puts $result "pin,kind,related,ps"
+  foreach row $rows {
+    lassign $row pin kind related value
+    if {$value ne "none"} {
+      set value [format %.3f $value]
+    }
+    puts $result "$pin,$kind,$related,$value"
+  }
+  close $result
+}
+
+if {[info exists ::env(TRIAL_PINS)] && $::env(TRIAL_PINS) ne ""} {
+  measure_pins $out/pins_${step}_${mode}_$corner.csv
+  report_checks -from [get_ports {rst_n presetn}] -path_delay max -group_path_count 4 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $reports
+}
+
+set result [open $out/slack_${step}_${mode}_$corner.csv w]
+puts $result "run,basis,mode,corner,group,check,ps"
+foreach row $rows {
+  puts $result [join $row ,]
+}
+close $result
+puts "session $step $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
