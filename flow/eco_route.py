@@ -233,7 +233,7 @@ def main():
     units = block.getDbUnitsPerMicron()
 
     touched = set(open(nets_file).read().split())
-    for name in touched:
+    for name in sorted(touched):
         net = block.findNet(name)
         if net is not None and net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
