@@ -252,17 +252,17 @@ views-tests:
 TRIAL_DIR := $(CURDIR)/build/trial/rev$(REV)
 TRIAL_THREADS ?= 4
 integration-trial:
-	THREADS=$(TRIAL_THREADS) scripts/integration_trial.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR)
-	THREADS=$(TRIAL_THREADS) openroad -python -exit -no_splash scripts/check_trial.py $(TRIAL_DIR) --revision $(REV) \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(TRIAL_THREADS) scripts/integration_trial.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR)
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(TRIAL_THREADS) openroad -python -exit -no_splash scripts/check_trial.py $(TRIAL_DIR) --revision $(REV) \
 		--views $(VIEWS_DIR) --drc-work $(TRIAL_DIR)_drc | tee $(TRIAL_DIR)/check.txt
 
 # the trial checks on bad copies of the routed trial, each must fail: make integration-trial first
 trial-tests:
-	openroad -python -exit -no_splash tests/trial/negative.py $(TRIAL_DIR) --revision $(REV) --views $(VIEWS_DIR) \
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit -no_splash tests/trial/negative.py $(TRIAL_DIR) --revision $(REV) --views $(VIEWS_DIR) \
 		--drc-work $(TRIAL_DIR)_drc --work $(CURDIR)/build/trial_negative/rev$(REV)
 
 trial-timing:
-	scripts/trial_timing.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR) $(CURDIR)/build/trial_timing/rev$(REV)
+	FLOW_HOME=$(FLOW_HOME) scripts/trial_timing.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR) $(CURDIR)/build/trial_timing/rev$(REV)
 
 # gate-level simulations of a netlist or database: a pattern through every scan chain, and the
 # control outputs known after a four-state reset; the RTL's reset run goes through Yosys
