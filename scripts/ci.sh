@@ -54,7 +54,8 @@ model_tests() {
 cases_current() {
   rm -rf build/ci/cases
   python3 model/generate_cases.py --out build/ci/cases
-  diff -r --exclude=README.rst tests/cases build/ci/cases
+  # the trial tops' folders come from scripts/trial_top.py, which make integration-trial holds to the views
+  diff -r --exclude=README.rst --exclude=trial --exclude='trial_rev*' tests/cases build/ci/cases
 }
 
 signoff_function_a() {
