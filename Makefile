@@ -260,6 +260,7 @@ integration-trial:
 trial-tests:
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit -no_splash tests/trial/negative.py $(TRIAL_DIR) --revision $(REV) --views $(VIEWS_DIR) \
 		--drc-work $(TRIAL_DIR)_drc --work $(CURDIR)/build/trial_negative/rev$(REV)
+	tests/trial_timing/stitch.sh $(VIEWS_DIR) $(TRIAL_DIR)
 
 trial-timing:
 	FLOW_HOME=$(FLOW_HOME) scripts/trial_timing.sh $(REV) $(VIEWS_DIR) $(TRIAL_DIR) $(CURDIR)/build/trial_timing/rev$(REV)

@@ -84,6 +84,16 @@ fi
 echo "top: $top"
 echo "$netlist $spef" > "$out/top.txt"
 
+# The flat run reads the block's port nets joined to the top's wires at the block pins. Read apart, each
+# would be kept on its own level's net, and sta times a net that crosses the boundary by the top one alone.
+stitched=
+if [[ " $steps " == *" flat "* ]]; then
+  stitched=$out/trial_stitched.spef
+  "$python" "$project/scripts/stitch_spef.py" --block-spef "$views/pombal_btb.spef" --block-netlist "$views/pombal_btb.v" \
+    ${spef:+--top-spef "$spef"} --instance u_block --design pombal_btb_trial --out "$stitched" \
+    || fail "the block's port nets could not be joined to the top's"
+fi
+
 # one sta session, one thread, its log and time kept
 session() {
   local step=$1 mode=$2 corner=$3
@@ -99,7 +109,7 @@ session() {
   fi
   if TRIAL_STEP=$step TRIAL_MODE=$mode TRIAL_CORNER=$corner TRIAL_VIEWS=$views TRIAL_OUT=$out TRIAL_LIBS="$libs" \
       TRIAL_MODEL_LATE=$late TRIAL_MODEL_EARLY=$early TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef \
-      TRIAL_SDC=$project/tests/cases/trial/$mode.sdc TRIAL_PINS=$pin_figures \
+      TRIAL_STITCHED=$stitched TRIAL_SDC=$project/tests/cases/trial/$mode.sdc TRIAL_PINS=$pin_figures \
       timeout 3600 sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$log" 2>&1; then
     echo "$step $mode $corner: $((SECONDS - start)) s"
   else
@@ -108,7 +118,7 @@ session() {
   fi
 }
 export -f session
-export libs_ss libs_ff views out netlist spef project raw_models pin_figures
+export libs_ss libs_ff views out netlist spef stitched project raw_models pin_figures
 
 run_all() {
   local step=$1

@@ -116,11 +116,15 @@ if {$step eq "flat"} {
 }
 read_verilog $trial
 link_design pombal_btb_trial
+set top_spef $::env(TRIAL_SPEF)
 if {$step eq "flat"} {
   read_spef -path u_block $views/pombal_btb.spef
-}
-set top_spef $::env(TRIAL_SPEF)
-if {$top_spef ne ""} {
+  set stitched [expr {[info exists ::env(TRIAL_STITCHED)] ? $::env(TRIAL_STITCHED) : ""}]
+  if {$stitched eq "" || ![file exists $stitched]} {
+    fail "no stitched parasitics of the boundary nets"
+  }
+  read_spef $stitched
+} elseif {$top_spef ne ""} {
   read_spef $top_spef
 }
 
@@ -129,6 +133,64 @@ source $out/arrival_${mode}_$corner.tcl
 set core_insertion $arrival(core_clk,ports)
 set apb_insertion $arrival(apb_clk,registers)
 read_sdc $::env(TRIAL_SDC)
+
+# every driver with a load carries its wire; a driver left out has nothing to drive
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\s*(.*)Found (\d+) partially unannotated drivers\.(.*)$} $text \
+          -> unannotated names partial rest]} {
+    fail "report_parasitic_annotation not understood"
+  }
+  if {$partial != 0} {
+    fail "$partial drivers with loads outside their parasitics:[string range $rest 0 400]"
+  }
+  set loose 0
+  set supplies {}
+  foreach name [regexp -all -inline {\S+} $names] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      # the supply ports carry no timing and no wire in either SPEF
+      if {[get_property [get_ports $name] direction] in {inout bidirect power ground}} {
+        lappend supplies $name
+        continue
+      }
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name not found"
+    }
+    if {![llength $net] || $net eq "NULL"} {
+      incr loose
+      continue
+    }
+    sta::redirect_string_begin
+    report_net [get_full_name $net]
+    set report [sta::redirect_string_end]
+    if {![regexp {Number of loads: (\d+)} $report -> loads]} {
+      fail "report_net [get_full_name $net] not understood"
+    }
+    if {$loads > 0} {
+      fail "driver $name of net [get_full_name $net] with $loads loads has no parasitics"
+    }
+    incr loose
+  }
+  puts "parasitics: every driver with a load annotated; $unannotated without parasitics, of them $loose without\
+    a net or a load and [llength $supplies] supply ports ($supplies)"
+  foreach name {clk pclk} {
+    sta::redirect_string_begin
+    report_net -digits 3 $name
+    set report [sta::redirect_string_end]
+    regexp {Wire capacitance: (\S+)} $report -> wire
+    puts "parasitics: $name wire capacitance $wire fF"
+  }
+}
+
+if {$step eq "flat" || $top_spef ne ""} {
+  check_annotation
+}
 
 set groups {
   fetch_inputs {input {req_valid req_addr* l1_busy* vic_valid vic_entry*}}
