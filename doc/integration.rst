@@ -525,14 +525,121 @@ reset synchronizer.
 twice, flat and with the write_timing_model model, in the trial's constraints
 (BUFx2 drivers, 10 fF loads, the port budgets, and each clock reaching its
 pin early by the block's insertion delay), and ``scripts/model_corrections.py``
-moves each pin's arcs by the difference in worst slack. Setup and recovery
-tables take the input setup difference, hold and removal tables the input
-hold difference, the late model's clock-to-output the output setup
-difference, and the early model's clock-to-output the output hold difference.
-Transition tables are left as written. The models so equal flat timing at that
-drive and load, and keep write_timing_model's dependence on the output load.
-Their check tables are scalar, so a slower transition at a pin than a BUFx2
-gives is not followed.
+moves each pin's arcs by the difference in worst slack. Setup tables take
+the input setup difference, hold tables the input hold difference, the late
+model's clock-to-output the output setup difference, and the early model's
+clock-to-output the output hold difference. Transition tables are left as
+written. write_timing_model gives ``rst_n`` and ``presetn`` setup arcs, which
+take the reset's own slack, and neither recovery nor removal arcs. The resets
+have no hold arcs, because their hold is false in both modes.
+
+A chip's wire slows the edge at a block pin, and the block's first buffer
+behind the pin then switches later. The models therefore follow the
+transition at each pin. Both runs are repeated at two transitions of the
+clock ports and two of the data inputs, each set with
+``set_input_transition`` on ports that have no driving cell, so that the pin
+sees the transition as set and neither run counts a driver's delay. Each
+session checks this at ``clk`` and ``res_entry[9]`` against the port's
+transition and its path report. OpenSTA cannot take a driving cell off a
+port again, so these points are timed first and the SDC's driving cell is
+applied last. At the clock points every data input is at 20 ps, and at the
+data points the clock ports keep BUFx2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - BUFx2 (nominal), SS
+     - BUFx2 (nominal), FF
+     - Transition points
+   * - ``clk``, ``pclk``
+     - 23.6 ps at ``clk``
+     - 11.7 ps at ``clk``
+     - 30 and 90 ps
+   * - Data inputs
+     - 12.9 ps at ``res_entry[9]``
+     - 6.3 ps at ``res_entry[9]``
+     - 20 and 60 ps
+
+The nominal transitions are those of revision A of release 1.0, and revision
+B is within 0.2 ps of them. Run T1, the trial on release 1.0's layouts, gives about
+36 ps at ``clk`` and 26 ps at ``res_entry[9]`` at SS, between the two points,
+and the higher points stand for a longer wire.
+
+An arc's slope on its pin's transition is the change of the difference
+between model and flat slack from one point of its class to the other,
+divided by the change of transition. The table follows that slope through the
+nominal point. The nominal point keeps BUFx2, whose delay on the model's pin
+capacitance (0.86 fF at ``res_entry[9]``, run T1) differs from its delay on the
+block's own wire and pins (about 0.56 fF). The nominal value holds that
+difference, which a top's driver also sees. A weak driving cell at the other
+points would add its own delay change on the same two loads to the slope.
+
+The clock-to-output tables are indexed by the clock pin's transition
+(``input_net_transition``) and the output load. The setup and hold tables
+are indexed by the clock pin's transition (``related_pin_transition``) and
+the constrained pin's own transition (``constrained_pin_transition``), each
+axis at the nominal transition of the model's pin and at the two points. An
+entry is the nominal value plus each slope times the distance of its
+transition from the nominal one. The term in which both transitions act
+together is left out. On the stand-in top with the clock ports at 90 ps and
+the data inputs at 60 ps it was below 0.01 ps at every pin, mode and corner
+of both revisions.
+
+On the stand-in top the models equal flat timing at the nominal point, and
+from one point of a class to the other they change with flat timing within
+0.01 ps at every pin. At the points themselves they differ from flat timing
+by the nominal driver's offset, in revision A up to 4.1 ps at SS
+(``res_entry[17]`` setup). Run T1 gives these
+differences of model less flat slack over the port groups of both modes, a
+positive figure being optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Reset setup
+   * - A, SS
+     - -1.3 to 0.0 ps
+     - +0.6 to +1.3 ps
+     - +1.1 to +2.0 ps
+     - -0.8 to +0.4 ps
+     - +0.9 to +2.9 ps
+   * - A, FF
+     - -1.1 to 0.0 ps
+     - +0.4 to +1.3 ps
+     - +0.6 to +1.3 ps
+     - -0.8 to -0.5 ps
+     - +0.3 to +1.1 ps
+   * - B, SS
+     - -1.3 to +0.3 ps
+     - +0.1 to +1.3 ps
+     - +1.1 to +1.8 ps
+     - -0.8 to +0.4 ps
+     - +0.9 to +2.5 ps
+   * - B, FF
+     - -1.1 to 0.0 ps
+     - +0.2 to +0.9 ps
+     - +0.5 to +1.1 ps
+     - -0.7 to -0.3 ps
+     - +0.4 to +1.0 ps
+
+Every figure is within the trial's 3 ps. ``backend_inputs`` hold at SS, which
+read 3.1 ps pessimistic in revision A and 3.3 ps in revision B with weak
+driving cells at the points, now reads 1.3 ps optimistic in both.
+
+The output arcs do not follow an input's transition. In func a slow
+``rst_n`` edge also slows the clock-to-output of ``req_ready`` in flat
+timing, because OpenSTA keeps one transition per pin and the reset and
+clocked paths share the ready gate. With every data input at 20 or 60 ps the
+models read the func clock-to-output of ``req_ready`` and ``res_ready`` up
+to 3.1 ps from flat timing at SS on the stand-in top, and the shift arc from
+``rst_n`` to ``req_ready`` up to 13.4 ps. For the ready outputs in func the models therefore hold only while
+``rst_n`` arrives with an edge close to the nominal one.
 
 The func models have no arc from ``rst_n`` to the ready outputs. In func the
 bypass path is cut by ``test_mode`` and the asynchronous path runs through a

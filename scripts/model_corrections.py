@@ -14,6 +14,8 @@ CONSTRAINTS = {
 }
 CLOCK_EDGES = ("rising_edge", "falling_edge")
 CLOCK_TREE = ("min_clock_tree_path", "max_clock_tree_path")
+CLOCK_PINS = ("clk", "pclk")
+NOMINAL = "nominal"
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 TRANSITION_TABLES = ("rise_transition", "fall_transition")
@@ -141,6 +143,41 @@ def shift_table(table, amount):
     values.args = shifted
 
 
+def table_rows(table):
+    return [[float(value) for value in row.strip('"').split(",")] for row in table_values(table).args]
+
+
+def complex_statement(name, values):
+    return Statement(name, "complex", args=['"' + ",".join(f"{value:.5f}" for value in values) + '"'])
+
+
+def clock_table(table, kind, library, points, amounts, data_points=None, data_amounts=None):
+    # one row per clock transition (nominal point included), each the written row moved by its point's shift;
+    # a check table also has one column per data transition, moved by that point's change from nominal
+    template = table.args[0] if table.args else None
+    rows = table_rows(table)
+    if kind == "delay":
+        found = [item for item in library.groups("lu_table_template") if item.args == [template]]
+        if len(found) != 1 or found[0].attribute("variable_1") != "total_output_net_capacitance" \
+                or found[0].attribute("variable_2") is not None or len(rows) != 1:
+            raise LibertyError(f"{table.name}({template}): a table by output load alone expected")
+        loads = [item for item in table.body if item.kind == "complex" and item.name == "index_1"]
+        if len(loads) != 1:
+            raise LibertyError(f"{table.name}({template}): no index_1")
+        body = [complex_statement("index_1", points), Statement("index_2", "complex", args=loads[0].args)]
+        values = ['"' + ",".join(f"{value + amount:.5f}" for value in rows[0]) + '"' for amount in amounts]
+    else:
+        if template != "scalar" or len(rows) != 1 or len(rows[0]) != 1:
+            raise LibertyError(f"{table.name}({template}): a scalar constraint expected")
+        if not data_points:
+            raise LibertyError(f"{table.name}: no data transitions for a check table")
+        body = [complex_statement("index_1", points), complex_statement("index_2", data_points)]
+        values = ['"' + ",".join(f"{rows[0][0] + amount + change:.5f}" for change in data_amounts) + '"'
+                  for amount in amounts]
+    body.append(Statement("values", "complex", args=values))
+    table.body = body
+
+
 def label(key):
     return " ".join(part for part in key if part)
 
@@ -167,6 +204,76 @@ def read_figures(path):
     if not figures:
         raise LibertyError(f"{path}: no figures")
     return figures
+
+
+def read_transitions(path):
+    transitions = {}
+    with open(path) as source:
+        reader = csv.DictReader(source)
+        if reader.fieldnames != ["point", "pin", "edge", "late", "early"]:
+            raise LibertyError(f"{path}: header {reader.fieldnames} not understood")
+        for row in reader:
+            key = (row["point"], row["pin"], row["edge"])
+            if key in transitions:
+                raise LibertyError(f"{path}: {label(key)} given twice")
+            try:
+                values = (float(row["late"]), float(row["early"]))
+            except ValueError:
+                raise LibertyError(f"{path}: {label(key)} reads '{row['late']}', '{row['early']}'") from None
+            if not all(math.isfinite(value) and value > 0 for value in values):
+                raise LibertyError(f"{path}: {label(key)} reads '{row['late']}', '{row['early']}'")
+            transitions[key] = values
+    return transitions
+
+
+def clock_points(transitions, names):
+    # the clock transitions of every point, by pin, edge and side, in increasing order
+    found = {}
+    for pin in CLOCK_PINS:
+        for edge in ("rise", "fall"):
+            for side, column in (("late", 0), ("early", 1)):
+                values = []
+                for name in names:
+                    if (name, pin, edge) not in transitions:
+                        raise LibertyError(f"no {edge} transition at {pin} for clock point {name}")
+                    values.append((transitions[(name, pin, edge)][column], name))
+                values.sort()
+                for (low, first), (high, second) in zip(values, values[1:]):
+                    if high - low < 0.1:
+                        raise LibertyError(f"{pin} {edge} {side}: clock points {first} and {second} are "
+                                           f"{high - low:.2f} ps apart")
+                found[(pin, edge, side)] = values
+    extra = {key[0] for key in transitions} - set(names)
+    if extra:
+        raise LibertyError(f"transitions of clock points without figures: {sorted(extra)}")
+    return found
+
+
+def data_order(transitions, names, pin, edge, side):
+    # the transitions of one input pin and edge at every data point, in increasing order
+    column = 0 if side == "late" else 1
+    values = []
+    for name in names:
+        if (name, pin, edge) not in transitions:
+            raise LibertyError(f"no {edge} transition at {pin} for data point {name}")
+        values.append((transitions[(name, pin, edge)][column], name))
+    values.sort()
+    for (low, first), (high, second) in zip(values, values[1:]):
+        if high - low < 0.1:
+            raise LibertyError(f"{pin} {edge} {side}: data points {first} and {second} are {high - low:.2f} ps apart")
+    return values
+
+
+def through_nominal(order, values):
+    # The two transition points give the slope, which carries no driver delay, and the line runs through
+    # the nominal point, which holds the SDC driver's delay on the model's pin capacitance.
+    nominal = [value for value, name in order if name == NOMINAL]
+    others = sorted((value, name) for value, name in order if name != NOMINAL)
+    if len(nominal) != 1 or len(others) != 2:
+        raise LibertyError(f"the nominal point and two transition points expected, got {[name for _, name in order]}")
+    (low, first), (high, second) = others
+    slope = (values[second] - values[first]) / (high - low)
+    return [values[NOMINAL] + slope * (value - nominal[0]) for value, _ in order]
 
 
 def pins_of(cell):
@@ -202,14 +309,9 @@ def arc_kind(pin, direction, timing):
     raise LibertyError(f"pin {pin}: {kind} arc from {related} not understood")
 
 
-def correct(args):
-    raw = read_liberty(args.raw)
-    flat = read_figures(args.flat)
-    model = read_figures(args.model)
-    cells = raw.groups("cell")
-    if len(cells) != 1:
-        raise LibertyError(f"{args.raw}: {len(cells)} cells, one expected")
-    cell = cells[0]
+def compare_figures(flat_path, model_path):
+    flat = read_figures(flat_path)
+    model = read_figures(model_path)
 
     # a reset path to an output that the model has no arc for is found in the flat run alone
     for key in set(flat) - set(model):
@@ -217,7 +319,7 @@ def correct(args):
             model[key] = None
     if set(flat) != set(model):
         only = sorted(set(flat) ^ set(model))
-        raise LibertyError(f"figures of {args.flat} and {args.model} differ in their keys, e.g. {only[:3]}")
+        raise LibertyError(f"figures of {flat_path} and {model_path} differ in their keys, e.g. {only[:3]}")
     differences = {}
     for key in flat:
         if flat[key] is None and model[key] is None:
@@ -228,6 +330,45 @@ def correct(args):
             differences[key] = None
             continue
         differences[key] = model[key] - flat[key]
+    return flat, model, differences
+
+
+def correct(args):
+    raw = read_liberty(args.raw)
+    flat, model, differences = compare_figures(args.flat, args.model)
+    cells = raw.groups("cell")
+    if len(cells) != 1:
+        raise LibertyError(f"{args.raw}: {len(cells)} cells, one expected")
+    cell = cells[0]
+
+    # the same comparison with the clock ports driven by weaker cells
+    point_differences = {NOMINAL: differences}
+    for name, flat_path, model_path in args.point:
+        if name in point_differences:
+            raise LibertyError(f"clock point {name} given twice")
+        point_differences[name] = compare_figures(flat_path, model_path)[2]
+        if set(point_differences[name]) != set(differences):
+            only = sorted(set(point_differences[name]) ^ set(differences))
+            raise LibertyError(f"clock point {name}: pin figures differ from the nominal ones, e.g. {only[:3]}")
+    if len(point_differences) != 3:
+        raise LibertyError("two clock points besides the nominal one are needed for the clock transition")
+    points = clock_points(read_transitions(args.transitions), list(point_differences))
+
+    # and with the data inputs driven by weaker cells
+    data_differences = {}
+    for name, flat_path, model_path in args.data_point:
+        if name == NOMINAL or name in data_differences:
+            raise LibertyError(f"data point {name} given twice")
+        data_differences[name] = compare_figures(flat_path, model_path)[2]
+        if set(data_differences[name]) != set(differences):
+            only = sorted(set(data_differences[name]) ^ set(differences))
+            raise LibertyError(f"data point {name}: pin figures differ from the nominal ones, e.g. {only[:3]}")
+    if len(data_differences) != 2:
+        raise LibertyError("two data points besides the nominal one are needed for the data transition")
+    data_transitions = read_transitions(args.data_transitions)
+    extra = {key[0] for key in data_transitions} - {NOMINAL, *data_differences}
+    if extra:
+        raise LibertyError(f"transitions of data points without figures: {sorted(extra)}")
 
     pins = {pin.args[0].strip('"'): pin for pin in pins_of(cell)}
     for pin, _, _ in differences:
@@ -252,23 +393,40 @@ def correct(args):
             if found[1] == "reset_hold":
                 # the resets' hold is false in both modes, so its arcs stay as written
                 continue
+            kind = timing.attribute("timing_type") or "combinational"
+            clock = (timing.attribute("related_pin"), "fall" if kind.endswith("falling") or kind == "falling_edge"
+                     else "rise")
+            if found[1] != "reset_output" and clock[0] not in CLOCK_PINS:
+                raise LibertyError(f"pin {name}: {kind} arc from {clock[0]}, which is not a clock pin")
             if found[1] == "output_clock":
                 for kind, shifts in (("output_setup", late_shifts), ("output_hold", early_shifts)):
                     key = (name, kind, "")
-                    if differences.get(key) is None:
-                        raise LibertyError(f"pin {name}: clock to output arc but no {kind} figure from both runs")
+                    for point, figures in point_differences.items():
+                        if figures.get(key) is None:
+                            raise LibertyError(f"pin {name}: clock to output arc but no {kind} figure from both "
+                                               f"runs of clock point {point}")
                     used.add(key)
                     sign = 1 if kind == "output_setup" else -1
-                    shifts.append((timing, DELAY_TABLES, sign * differences[key], key))
+                    amounts = {point: sign * figures[key] for point, figures in point_differences.items()}
+                    shifts.append((timing, DELAY_TABLES, amounts, key, clock, None))
                 continue
-            if differences.get(found) is None:
-                raise LibertyError(f"pin {name}: {found[1]} arc but no figure from both runs")
+            for point, figures in point_differences.items():
+                if figures.get(found) is None:
+                    raise LibertyError(f"pin {name}: {found[1]} arc but no figure from both runs of clock "
+                                       f"point {point}")
             used.add(found)
+            amounts = {point: figures[found] for point, figures in point_differences.items()}
             if found[1] == "reset_output":
-                late_shifts.append((timing, DELAY_TABLES, differences[found], found))
+                late_shifts.append((timing, DELAY_TABLES, differences[found], found, None, None))
             else:
+                changes = {NOMINAL: 0.0}
+                for point, figures in data_differences.items():
+                    if figures.get(found) is None:
+                        raise LibertyError(f"pin {name}: {found[1]} arc but no figure from both runs of data "
+                                           f"point {point}")
+                    changes[point] = figures[found] - differences[found]
                 for shifts in (late_shifts, early_shifts):
-                    shifts.append((timing, CONSTRAINT_TABLES, differences[found], found))
+                    shifts.append((timing, CONSTRAINT_TABLES, amounts, found, clock, changes))
 
     limits = []
     for key, difference in sorted(differences.items()):
@@ -287,25 +445,73 @@ def correct(args):
     for side, shifts in (("late", late_shifts), ("early", early_shifts)):
         library = copy.deepcopy(raw)
         lookup = {id(original): duplicate for original, duplicate in zip(_timings(raw), _timings(library))}
-        for timing, names, amount, key in shifts:
+        templates = {}
+        for timing, names, amount, key, clock, changes in shifts:
             target = lookup[id(timing)]
             for table in target.body:
-                if table.kind == "group" and table.name in names:
+                if not (table.kind == "group" and table.name in names):
+                    continue
+                if clock is None:
                     shift_table(table, amount)
+                    continue
+                order = points[(clock[0], clock[1], side)]
+                kind = "delay" if names == DELAY_TABLES else "constraint"
+                data = []
+                if kind == "constraint":
+                    edge = "rise" if table.name == "rise_constraint" else "fall"
+                    data = data_order(data_transitions, list(changes), key[0], edge, side)
+                clock_table(table, kind, library, [value for value, _ in order], through_nominal(order, amount),
+                            [value for value, _ in data], through_nominal(data, changes) if data else None)
+                template = f"{clock[0]}_{clock[1]}_{kind}"
+                templates.setdefault(template, (kind, table))
+                table.args = [template]
+        # the templates carry the first table's axes, and each table names its own
+        added = []
+        for template, (kind, table) in sorted(templates.items()):
+            axes = [item for item in table.body if item.kind == "complex" and item.name.startswith("index_")]
+            variables = ["input_net_transition", "total_output_net_capacitance"] if kind == "delay" \
+                else ["related_pin_transition", "constrained_pin_transition"]
+            body = [Statement(f"variable_{index + 1}", "simple", value=variable)
+                    for index, variable in enumerate(variables)]
+            body += [Statement(axis.name, "complex", args=list(axis.args)) for axis in axes]
+            added.append(Statement("lu_table_template", "group", args=[template], body=body))
+        last = max(index for index, item in enumerate(library.body) if item.name == "lu_table_template")
+        library.body[last + 1:last + 1] = added
         library.args = [f"{args.name}_{side}"]
         for item in library.body:
             if item.kind == "simple" and item.name == "comment":
                 item.value = (f'"written by model_corrections.py: {Path(args.raw).name} with each pin\'s arcs moved to the '
-                              f'flat block\'s {side} slack on the stand-in top"')
+                              f'flat block\'s {side} slack on the stand-in top, and their slopes to its response to '
+                              f'the clock and data transitions"')
         out = Path(args.late if side == "late" else args.early)
         out.write_text(write_liberty(library))
         lines.append(f"{out}: {len(shifts)} arcs moved")
 
-    report = [f"corrections of {args.raw} from {args.flat} against {args.model}, in ps (model less flat slack)",
-              f"{'pin':<20}{'kind':<14}{'related':<9}{'flat':>10}{'raw model':>11}{'shift':>9}"]
+    others = [name for name, _, _ in args.point]
+    data_names = list(data_differences)
+    report = [f"corrections of {args.raw} from {args.flat} against {args.model}, in ps (model less flat slack), "
+              f"at the nominal point and at the clock transition points {', '.join(others)} and data transition "
+              f"points {', '.join(data_names)}, set without a driving cell; each slope is taken between the two "
+              f"points of its class and runs through the nominal point",
+              "clock transitions at the model's pins, late and early, in ps:"]
+    for (pin, edge, side), order in sorted(points.items()):
+        report.append(f"  {pin} {edge} {side}: " + ", ".join(f"{point} {value:.2f}" for value, point in order))
+    report.append("data transitions at the model's input pins, late and early, in ps, fewest and most:")
+    for name in [NOMINAL] + data_names:
+        for column, side in ((0, "late"), (1, "early")):
+            values = [value[column] for key, value in data_transitions.items() if key[0] == name]
+            if not values:
+                raise LibertyError(f"no data transitions for data point {name}")
+            report.append(f"  {name} {side}: {min(values):.2f} to {max(values):.2f} over {len(values)} pin edges")
+    report.append(f"{'pin':<20}{'kind':<14}{'related':<9}{'flat':>10}{'raw model':>11}{'shift':>9}"
+                  + "".join(f"{name[:14]:>16}" for name in others)
+                  + "".join(f"{'data ' + name[:9]:>16}" for name in data_names))
     for key in sorted(used):
+        constraint = key[1] in ("input_setup", "input_hold", "reset")
         report.append(f"{key[0]:<20}{key[1]:<14}{key[2]:<9}{flat[key]:10.1f}{model[key]:11.1f}"
-                      f"{differences[key]:9.1f}")
+                      f"{differences[key]:9.1f}" + "".join(f"{point_differences[name][key]:16.1f}" for name in others)
+                      + "".join(f"{data_differences[name][key]:16.1f}" if constraint else f"{'-':>16}"
+                                for name in data_names))
     report.extend(lines)
     for line in limits:
         report.append(f"model limitation: {line}")
@@ -313,8 +519,13 @@ def correct(args):
     if args.report:
         Path(args.report).write_text(text)
     largest = max(abs(differences[key]) for key in used)
-    print(f"{args.name}: {len(used)} pin figures, largest shift {largest:.1f} ps, "
-          f"{len(limits)} flat paths without a model arc")
+    slope = max(abs(point_differences[others[1]][key] - point_differences[others[0]][key]) for key in used
+                if key[1] != "reset_output")
+    data_slope = max(abs(data_differences[data_names[1]][key] - data_differences[data_names[0]][key])
+                     for key in used if key[1] in ("input_setup", "input_hold", "reset"))
+    print(f"{args.name}: {len(used)} pin figures, largest shift {largest:.1f} ps, largest change between the clock "
+          f"points {slope:.1f} ps and between the data points {data_slope:.1f} ps, {len(limits)} flat paths "
+          f"without a model arc")
     for line in limits:
         print(f"model limitation: {line}")
     return 0
@@ -334,6 +545,14 @@ def main():
     parser.add_argument("--name", required=True, help="library name, to which _late and _early are added")
     parser.add_argument("--late", required=True)
     parser.add_argument("--early", required=True)
+    parser.add_argument("--transitions", required=True,
+                        help="clock transitions at the model's clk and pclk pins, by clock point, edge and side")
+    parser.add_argument("--point", nargs=3, action="append", default=[], metavar=("NAME", "FLAT", "MODEL"),
+                        help="pin figures of the flat and raw model runs with the clock ports at transition point NAME")
+    parser.add_argument("--data-transitions", required=True,
+                        help="transitions at the model's input pins, by data point, edge and side")
+    parser.add_argument("--data-point", nargs=3, action="append", default=[], metavar=("NAME", "FLAT", "MODEL"),
+                        help="pin figures of the flat and raw model runs with the data inputs at transition point NAME")
     parser.add_argument("--report")
     parser.add_argument("--allow-missing-reset-arcs", action="store_true",
                         help="report a reset to output path without a model arc instead of failing")

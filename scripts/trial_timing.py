@@ -11,6 +11,8 @@ GROUPS = ["fetch_inputs", "fetch_outputs", "backend_inputs", "backend_outputs", 
 # the resets carry no hold check, since their hold is false by constraint in both modes
 NO_HOLD = {"resets"}
 SIGNOFF_HOLD = {"a": 10.2, "b": 10.0}
+CHECK_KINDS = {"input_setup", "input_hold", "reset"}
+OUTPUT_KINDS = {"output_setup", "output_hold"}
 
 
 def standin(args):
@@ -140,6 +142,147 @@ def compare(args):
     return 0 if not misses else 1
 
 
+def read_pins(path, misses):
+    figures = {}
+    if not Path(path).exists():
+        misses.append(f"{path}: not found")
+        return figures
+    with open(path) as source:
+        reader = csv.DictReader(source)
+        if reader.fieldnames != ["pin", "kind", "related", "ps"]:
+            misses.append(f"{path}: header {reader.fieldnames} not understood")
+            return figures
+        for row in reader:
+            value = row["ps"]
+            if value != "none":
+                try:
+                    value = float(value)
+                except ValueError:
+                    misses.append(f"{path}: {row['pin']} {row['kind']} reads '{value}'")
+                    continue
+            figures[(row["pin"], row["kind"], row["related"])] = value
+    if not figures:
+        misses.append(f"{path}: no figures")
+    return figures
+
+
+def differences_by_key(flat, model, kinds, label, misses):
+    found = {}
+    for key in sorted(set(flat) | set(model)):
+        if kinds is not None and key[1] not in kinds:
+            continue
+        pair = (model.get(key, "none"), flat.get(key, "none"))
+        if pair == ("none", "none"):
+            continue
+        if "none" in pair:
+            # a reset path to an output that the model has no arc for is a known limitation
+            if key[1] == "reset_output" and pair[0] == "none":
+                continue
+            misses.append(f"{label} {' '.join(part for part in key if part)}: model {pair[0]}, flat {pair[1]}")
+            continue
+        found[key] = pair[0] - pair[1]
+    return found
+
+
+def largest(found):
+    value, where = 0.0, "-"
+    for key, difference in found.items():
+        if abs(difference) > abs(value):
+            value, where = difference, " ".join(part for part in key if part)
+    return value, where
+
+
+def largest_difference(flat, model, kinds, label, misses):
+    return largest(differences_by_key(flat, model, kinds, label, misses))
+
+
+def points(args):
+    # The nominal point must match exactly. At the transition points the models carry the slope between
+    # the two points of a class through the nominal point, so the change between the two must match, and
+    # the offset that is left is the SDC driver's delay on the model's pin capacitance, which is shown.
+    out = Path(args.out)
+    misses = []
+    lines = [f"Stand-in top, revision {args.revision.upper()}: the block's late and early models against the flat "
+             f"netlist by block pin, in ps: the largest difference at the nominal point, and at the clock and data "
+             f"transition points the largest change of the difference between the two points of a class", ""]
+    lines.append(f"{'mode':<6}{'corner':<7}{'point':<24}{'pins':>6}{'largest':>9}  at")
+    notes = []
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            def load(suffix):
+                flat = read_pins(out / f"pins_flat_{mode}_{corner}{suffix}.csv", misses)
+                model = read_pins(out / f"pins_model_{mode}_{corner}{suffix}.csv", misses)
+                return flat, model
+
+            flat, model = load("")
+            if not flat or not model:
+                continue
+            label = f"{mode} {corner} nominal"
+            value, where = largest_difference(flat, model, None, label, misses)
+            if abs(value) > args.tolerance:
+                misses.append(f"{label}: {where} model less flat {value:+.2f} ps")
+            lines.append(f"{mode:<6}{corner:<7}{'nominal':<24}{len(flat):>6}{value:>9.2f}  {where}")
+
+            classes = {}
+            for kind, names, kinds in (("clock", args.clock_points, None), ("data", args.data_points, CHECK_KINDS)):
+                found = []
+                classes[kind] = found
+                for name in names:
+                    flat, model = load(f"_{kind}_{name}")
+                    if not flat or not model:
+                        break
+                    label = f"{mode} {corner} {kind} {name}"
+                    found.append(differences_by_key(flat, model, kinds, label, misses))
+                    offset, at = largest(found[-1])
+                    notes.append(f"{label}: model less flat {offset:+.2f} ps at {at}, the offset of the nominal "
+                                 f"point's driver delay")
+                    if kind == "data":
+                        # The output arcs depend on the output load alone. A slow rst_n edge also slows the func
+                        # clock-to-output of the ready outputs in flat timing, because sta keeps one transition
+                        # per pin and the reset and clocked paths share the ready gate.
+                        for other in (OUTPUT_KINDS, {"reset_output"}):
+                            value, at = largest_difference(flat, model, other, label, misses)
+                            if abs(value) >= 0.01:
+                                notes.append(f"{label}: output model less flat {value:+.2f} ps at {at}, not "
+                                             f"indexed by the input transition")
+                if len(found) != 2:
+                    continue
+                if set(found[0]) != set(found[1]):
+                    misses.append(f"{mode} {corner} {kind}: the two points have different pin figures")
+                    continue
+                change = {key: found[1][key] - found[0][key] for key in found[0]}
+                value, where = largest(change)
+                label = f"{mode} {corner} {kind} {names[0]} to {names[1]}"
+                if abs(value) > args.tolerance:
+                    misses.append(f"{label}: {where} model less flat changes by {value:+.2f} ps")
+                lines.append(f"{mode:<6}{corner:<7}{kind + ' ' + names[0] + ' to ' + names[1]:<24}"
+                             f"{len(change):>6}{value:>9.2f}  {where}")
+
+            # Both classes at their higher transition at once are a table point that the models do not
+            # characterize, so the cross term left out is shown and not held to the tolerance. The clock
+            # points have the data inputs at the lower data transition, so the data change is taken off.
+            flat, model = load("_cross")
+            if flat and model and len(classes["clock"]) == 2 and len(classes["data"]) == 2:
+                cross = differences_by_key(flat, model, CHECK_KINDS, f"{mode} {corner} cross", misses)
+                clock_high = classes["clock"][1]
+                data_low, data_high = classes["data"]
+                term = {key: cross[key] - clock_high[key] - data_high[key] + data_low[key] for key in cross
+                        if key in clock_high and key in data_low and key in data_high}
+                value, where = largest(term)
+                notes.append(f"{mode} {corner}: clock {args.clock_points[-1]} and data {args.data_points[-1]} "
+                             f"together, cross term {value:+.3f} ps at {where}, left out of the models")
+    lines.append("")
+    lines.extend(notes)
+    lines.append("")
+    lines.extend(misses)
+    verdict = "PASS" if not misses else "FAIL"
+    lines.append(f"{verdict}: {len(misses)} over {args.tolerance:g} ps, missing or unparsed")
+    text = "\n".join(lines) + "\n"
+    (out / "points.txt").write_text(text)
+    print(text, end="")
+    return 0 if not misses else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -151,8 +294,16 @@ def main():
     check.add_argument("--revision", required=True, choices=sorted(SIGNOFF_HOLD))
     check.add_argument("--top", required=True, help="which top netlist and parasitics were timed")
     check.add_argument("--tolerance", type=float, default=3.0)
+    pins = commands.add_parser("points", help="model against flat slack by block pin at each transition point")
+    pins.add_argument("--out", required=True, help="folder of the pins_RUN_MODE_CORNER[_CLASS_POINT].csv files")
+    pins.add_argument("--revision", required=True, choices=sorted(SIGNOFF_HOLD))
+    pins.add_argument("--clock-points", nargs=2, required=True, help="the clock ports' two transition points")
+    pins.add_argument("--data-points", nargs=2, required=True, help="the data inputs' two transition points")
+    pins.add_argument("--tolerance", type=float, default=0.1)
     args = parser.parse_args()
-    return standin(args) if args.command == "standin" else compare(args)
+    if args.command == "standin":
+        return standin(args)
+    return compare(args) if args.command == "compare" else points(args)
 
 
 if __name__ == "__main__":

@@ -2,8 +2,9 @@
 # usage: scripts/trial_timing.sh REV VIEWS_DIR TRIAL_DIR OUT_DIR [STEP...]
 # Steps are arrival, flat, raw, model and compare; the default is all but raw. The raw step times the
 # uncorrected models of RAW_MODELS (a folder of pombal_btb_MODE_CORNER.lib) for both analysis sides,
-# and PIN_FIGURES=1 writes each run's worst slack by block pin as well. A TRIAL_DIR of standin times the
-# stand-in top even where a routed one exists.
+# and PIN_FIGURES=1 writes each run's worst slack by block pin as well, again at the two transitions in
+# ps of the clock ports in CLOCK_TRANSITIONS and of the data inputs in DATA_TRANSITIONS, set without a
+# driving cell. A TRIAL_DIR of standin times the stand-in top even where a routed one exists.
 set -euo pipefail
 
 if [[ $# -lt 4 ]]; then
@@ -18,6 +19,8 @@ shift 4
 steps=${*:-arrival flat model compare}
 raw_models=${RAW_MODELS:-}
 pin_figures=${PIN_FIGURES:-}
+clock_transitions=${CLOCK_TRANSITIONS:-}
+data_transitions=${DATA_TRANSITIONS:-}
 project=$(realpath "$(dirname "$0")/..")
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 python=${PYTHON:-python3}
@@ -55,7 +58,9 @@ for step in $steps; do
   case $step in
     arrival) rm -f "$out"/arrival_*.tcl ;;
     compare) rm -f "$out"/comparison.* ;;
-    *) rm -f "$out"/slack_${step}_*.csv "$out"/pins_${step}_*.csv "$out"/paths_${step}_*.txt ;;
+    *) rm -f "$out"/slack_${step}_*.csv "$out"/pins_${step}_*.csv "$out"/paths_${step}_*.txt \
+         "$out"/clock_pins_${step}_*.csv "$out"/data_pins_${step}_*.csv \
+         "$out"/undriven_${step}_*.sdc ;;
   esac
 done
 
@@ -110,6 +115,7 @@ session() {
   if TRIAL_STEP=$step TRIAL_MODE=$mode TRIAL_CORNER=$corner TRIAL_VIEWS=$views TRIAL_OUT=$out TRIAL_LIBS="$libs" \
       TRIAL_MODEL_LATE=$late TRIAL_MODEL_EARLY=$early TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef \
       TRIAL_STITCHED=$stitched TRIAL_SDC=$project/tests/cases/trial/$mode.sdc TRIAL_PINS=$pin_figures \
+      TRIAL_CLOCK_TRANSITIONS="$clock_transitions" TRIAL_DATA_TRANSITIONS="$data_transitions" \
       timeout 3600 sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$log" 2>&1; then
     echo "$step $mode $corner: $((SECONDS - start)) s"
   else
@@ -118,7 +124,7 @@ session() {
   fi
 }
 export -f session
-export libs_ss libs_ff views out netlist spef stitched project raw_models pin_figures
+export libs_ss libs_ff views out netlist spef stitched project raw_models pin_figures clock_transitions data_transitions
 
 run_all() {
   local step=$1

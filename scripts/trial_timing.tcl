@@ -132,7 +132,43 @@ if {$step eq "flat"} {
 source $out/arrival_${mode}_$corner.tcl
 set core_insertion $arrival(core_clk,ports)
 set apb_insertion $arrival(apb_clk,registers)
-read_sdc $::env(TRIAL_SDC)
+
+# sta gives a driving cell priority over set_input_transition and cannot remove it, so the transition
+# points are timed first from a copy of the constraints without the drive line, which is set after them
+set nominal_drive BUFx2_ASAP7_75t_R
+set drive_line "set_driving_cell -lib_cell $nominal_drive -pin Y \[all_inputs\]"
+set clock_transitions [expr {[info exists ::env(TRIAL_CLOCK_TRANSITIONS)] ? $::env(TRIAL_CLOCK_TRANSITIONS) : ""}]
+set data_transitions [expr {[info exists ::env(TRIAL_DATA_TRANSITIONS)] ? $::env(TRIAL_DATA_TRANSITIONS) : ""}]
+set pin_figures [expr {[info exists ::env(TRIAL_PINS)] && $::env(TRIAL_PINS) ne ""}]
+set transition_points [expr {$pin_figures && [llength $clock_transitions] && [llength $data_transitions]}]
+if {$pin_figures && ([llength $clock_transitions] || [llength $data_transitions]) && !$transition_points} {
+  fail "clock and data transitions must be given together"
+}
+if {$transition_points} {
+  foreach value [concat $clock_transitions $data_transitions] {
+    if {![string is double -strict $value] || $value <= 0} {
+      fail "transition '$value' is not a positive number of ps"
+    }
+  }
+  if {[llength $clock_transitions] != 2 || [llength $data_transitions] != 2} {
+    fail "two clock and two data transitions expected, got '$clock_transitions' and '$data_transitions'"
+  }
+  set sdc [open $::env(TRIAL_SDC)]
+  set text [read $sdc]
+  close $sdc
+  set lines [split $text \n]
+  set found [lsearch -all -exact $lines $drive_line]
+  if {[llength $found] != 1} {
+    fail "$::env(TRIAL_SDC) does not drive every input by $nominal_drive in one line"
+  }
+  set undriven $out/undriven_${step}_${mode}_$corner.sdc
+  set copy [open $undriven w]
+  puts -nonewline $copy [join [lreplace $lines $found $found] \n]
+  close $copy
+  read_sdc $undriven
+} else {
+  read_sdc $::env(TRIAL_SDC)
+}
 
 # every driver with a load carries its wire; a driver left out has nothing to drive
 proc check_annotation {} {
@@ -230,48 +266,6 @@ proc measure {basis} {
   }
 }
 
-# one path each way, with the clock expanded, to show how the source latency meets the port delays
-set reports $out/paths_${step}_${mode}_$corner.txt
-report_checks -from [get_ports {req_valid}] -path_delay min_max -format full_clock_expanded -digits 1 > $reports
-report_checks -to [get_ports {req_ready}] -path_delay min_max -format full_clock_expanded -digits 1 >> $reports
-report_checks -from [get_ports {rst_n}] -path_delay max -format full_clock_expanded -digits 1 >> $reports
-
-set rows {}
-measure constrained
-
-# hold between the block's own registers and SRAMs, flat only
-if {$step eq "flat"} {
-  set registers {}
-  foreach cell [all_registers -cells] {
-    if {[string match u_block/* [get_full_name $cell]]} {
-      lappend registers $cell
-    }
-  }
-  if {![llength $registers]} {
-    fail "no register found in u_block"
-  }
-  set paths [find_timing_paths -from $registers -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-               -sort_by_slack]
-  set slack ""
-  foreach path $paths {
-    set endpoint [get_full_name [$path pin]]
-    if {![string match u_block/* $endpoint]} {
-      continue
-    }
-    set value [expr {[$path slack] * 1e12}]
-    if {$slack eq "" || $value < $slack} {
-      set slack $value
-      set worst_endpoint $endpoint
-    }
-  }
-  if {$slack eq ""} {
-    fail "no hold path between the block's registers"
-  }
-  puts "inside the block: worst hold [ps $slack] ps at $worst_endpoint"
-  lappend rows [list $step constrained $mode $corner inside_block hold [format %.3f $slack]]
-  report_checks -to [get_pins $worst_endpoint] -path_delay min -format full_clock_expanded -digits 1 >> $reports
-}
-
 # worst slack at each block pin by check kind, for the model corrections
 # An output's reset paths are kept apart from its clocked paths, and a reset's paths to outputs from
 # those to the registers, because each lands on an arc of its own in the model.
@@ -356,6 +350,169 @@ proc measure_pins {file} {
   close $result
 }
 
+set reports $out/paths_${step}_${mode}_$corner.txt
+close [open $reports w]
+
+# The transition points set each port's edge with set_input_transition and no driving cell, so no driver
+# delay enters, and each check's response to its pin transition is taken between two points of a class.
+# The clock points keep the data inputs at the lower data transition, and the cross point has the higher
+# transitions at both. The data points keep the clock ports on the SDC's cell.
+proc record_transitions {point names file_var} {
+  upvar #0 $file_var rows step step
+  if {$step eq "flat"} {
+    return
+  }
+  foreach name $names {
+    set pin [get_pins u_block/$name]
+    foreach edge {rise fall} {
+      set late [get_property $pin slew_max_$edge]
+      set early [get_property $pin slew_min_$edge]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "no $edge transition at u_block/$name at point $point"
+      }
+      lappend rows [list $point $name $edge [format %.4f $late] [format %.4f $early]]
+    }
+  }
+}
+
+# The port's own edge is checked: its transition is the one set, and the path report shows no delay
+# between the input's external delay or clock source latency and the port.
+proc check_edge {point port transition} {
+  upvar #0 reports reports
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    set value [get_property [get_ports $port] $property]
+    if {abs($value - $transition) > 0.001} {
+      fail "point $point: $property of $port is $value ps, $transition ps set"
+    }
+  }
+  set path_port {res_entry[9]}
+  sta::redirect_string_begin
+  report_checks -from [get_ports $path_port] -path_delay min -format full_clock_expanded -digits 3
+  set text [sta::redirect_string_end]
+  set file [open $reports a]
+  puts $file "point $point, $port at $transition ps\n$text"
+  close $file
+  set pattern "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+\[\\^v\]\\s+[string map {[ {\[} ] {\]}} $port] \\(in\\)"
+  set found 0
+  foreach line [split $text \n] {
+    if {[regexp $pattern $line -> delay]} {
+      set found 1
+      if {$delay != 0} {
+        fail "point $point: $port has a driver delay of $delay ps"
+      }
+    }
+  }
+  if {!$found} {
+    fail "point $point: no line of $port in the path from $path_port"
+  }
+  puts "point $point: $port transition $transition ps, no driver delay"
+}
+
+if {$transition_points} {
+  set clock_ports [get_ports {clk pclk}]
+  set data_ports {}
+  set data_names {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk pclk}} {
+      lappend data_ports $port
+      if {$name ni {scan_en test_mode}} {
+        lappend data_names $name
+      }
+    }
+  }
+  set clock_rows {}
+  set data_rows {}
+  lassign [lsort -real $clock_transitions] clock_low clock_high
+  lassign [lsort -real $data_transitions] data_low data_high
+  if {![llength [get_lib_cells -quiet */$nominal_drive]]} {
+    fail "driving cell $nominal_drive not found"
+  }
+
+  # clock points
+  set_input_transition $data_low $data_ports
+  foreach value [list $clock_low $clock_high] {
+    set_input_transition $value $clock_ports
+    check_edge ${value}ps clk $value
+    check_edge ${value}ps {res_entry[9]} $data_low
+    measure_pins $out/pins_${step}_${mode}_${corner}_clock_${value}ps.csv
+    record_transitions ${value}ps {clk pclk} clock_rows
+  }
+
+  # cross point
+  set_input_transition $data_high $data_ports
+  check_edge cross clk $clock_high
+  check_edge cross {res_entry[9]} $data_high
+  measure_pins $out/pins_${step}_${mode}_${corner}_cross.csv
+
+  # data points
+  set_driving_cell -lib_cell $nominal_drive -pin Y $clock_ports
+  foreach value [list $data_low $data_high] {
+    set_input_transition $value $data_ports
+    check_edge ${value}ps {res_entry[9]} $value
+    measure_pins $out/pins_${step}_${mode}_${corner}_data_${value}ps.csv
+    record_transitions ${value}ps $data_names data_rows
+  }
+
+  # nominal point, the constraints as written
+  set_driving_cell -lib_cell $nominal_drive -pin Y [all_inputs]
+  record_transitions nominal {clk pclk} clock_rows
+  record_transitions nominal $data_names data_rows
+  if {$step ne "flat"} {
+    foreach {kind rows} [list clock $clock_rows data $data_rows] {
+      set result [open $out/${kind}_pins_${step}_${mode}_$corner.csv w]
+      puts $result "point,pin,edge,late,early"
+      foreach row $rows {
+        puts $result [join $row ,]
+      }
+      close $result
+    }
+    puts "nominal: transition at u_block/clk [format %.1f [get_property [get_pins u_block/clk] slew_max_rise]] ps,\
+      at u_block/res_entry\[9\] [format %.1f [get_property [get_pins {u_block/res_entry[9]}] slew_min_rise]] ps"
+  }
+}
+
+# one path each way, with the clock expanded, to show how the source latency meets the port delays
+report_checks -from [get_ports {req_valid}] -path_delay min_max -format full_clock_expanded -digits 1 >> $reports
+report_checks -to [get_ports {req_ready}] -path_delay min_max -format full_clock_expanded -digits 1 >> $reports
+report_checks -from [get_ports {rst_n}] -path_delay max -format full_clock_expanded -digits 1 >> $reports
+
+set rows {}
+measure constrained
+
+# hold between the block's own registers and SRAMs, flat only
+if {$step eq "flat"} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_block/* [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  if {![llength $registers]} {
+    fail "no register found in u_block"
+  }
+  set paths [find_timing_paths -from $registers -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+               -sort_by_slack]
+  set slack ""
+  foreach path $paths {
+    set endpoint [get_full_name [$path pin]]
+    if {![string match u_block/* $endpoint]} {
+      continue
+    }
+    set value [expr {[$path slack] * 1e12}]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+      set worst_endpoint $endpoint
+    }
+  }
+  if {$slack eq ""} {
+    fail "no hold path between the block's registers"
+  }
+  puts "inside the block: worst hold [ps $slack] ps at $worst_endpoint"
+  lappend rows [list $step constrained $mode $corner inside_block hold [format %.3f $slack]]
+  report_checks -to [get_pins $worst_endpoint] -path_delay min -format full_clock_expanded -digits 1 >> $reports
+}
+
 if {[info exists ::env(TRIAL_PINS)] && $::env(TRIAL_PINS) ne ""} {
   measure_pins $out/pins_${step}_${mode}_$corner.csv
   report_checks -from [get_ports {rst_n presetn}] -path_delay max -group_path_count 4 -endpoint_path_count 1 \
@@ -368,4 +525,5 @@ foreach row $rows {
   puts $result [join $row ,]
 }
 close $result
+
 puts "session $step $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"

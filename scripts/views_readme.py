@@ -29,10 +29,29 @@ written in a session with that corner alone from the mode's SDC without its driv
 leaves out the block's on-chip variation derates and gives only the latest clock-to-output.
 model_views.sh then times the block behind its own ports (BUFx2 drivers, 10 fF loads, each clock
 at its pin early by the block's insertion delay) flat and with that model, and moves each pin's
-arcs by the difference in worst slack: setup and recovery, hold and removal, clock-to-output in
-the late model from the latest arrival and in the early model from the earliest. The models so
-carry the block's derates, and the chip sets no derate on the block's cell. They are exact at that
-drive and load, and the check tables are scalar, so a slower transition at a pin is not followed.
+arcs by the difference in worst slack: setup, hold, clock-to-output in the late model from the
+latest arrival and in the early model from the earliest. write_timing_model gives rst_n and
+presetn setup arcs and neither recovery nor removal arcs, and the resets have no hold arcs because
+their hold is false. The models so carry the block's derates, and the chip sets no derate on the
+block's cell. The comparison is repeated with the clock ports at 30 and 90 ps and with every data
+input at 20 and 60 ps, each set with set_input_transition on ports without a driving cell, so that
+no driver's delay enters either run (BUFx2 gives 23.6 ps at clk and 12.9 ps at res_entry[9] at SS,
+and the trial on release 1.0's layouts about 36 and 26 ps). At the clock points the data inputs
+are at 20 ps, and at the data points the clock ports keep BUFx2.
+The clock-to-output tables are indexed by the clock pin's transition (input_net_transition) and
+the output load. The setup and hold tables are indexed by the clock pin's transition
+(related_pin_transition) and the constrained pin's transition (constrained_pin_transition), each
+axis at the nominal transition and at the two points. Each arc's slope is its change between the
+two points of a class, and each entry is the nominal value plus each slope times the distance of
+its transition from the nominal one, without a cross term. The nominal value keeps the BUFx2
+driver's delay on the model's pin capacitance, which differs from its delay on the block's own
+load, and a chip's driver sees the same difference. On the stand-in top the models equal flat
+timing at BUFx2 and follow its slopes within 0.01 ps. On the trial on release 1.0's layouts
+every port group of both modes and revisions is within 3 ps of flat timing: input setup 1.3 ps
+pessimistic at most, input hold up to 1.3 ps optimistic, clock-to-output up to 2.0 ps optimistic
+for setup and 0.8 ps pessimistic for hold, and reset setup up to 2.9 ps optimistic. The output arcs do not follow an input's
+transition: a slow rst_n edge slows the func clock-to-output of req_ready in flat timing, so for
+the ready outputs in func the models hold only while rst_n arrives with a nominal edge.
 model_standin_check.txt gives the reference comparison, and model_check.txt compares each
 write_timing_model model with the routed block's own timing.
 

@@ -3,7 +3,8 @@
 # The comparison of a finished scripts/trial_timing.sh run is repeated on bad inputs: a late func model at
 # SS with every setup arc 20 ps later, an early func model at FF with every clock-to-output 20 ps earlier,
 # a report with a figure left out, and one with a figure that does not parse. Each must make the check
-# fail on exactly that figure.
+# fail on exactly that figure. The transition points of a session are then tried with constraints that
+# lack the drive line and with constraints that keep a driving cell on clk, and with one clock transition.
 set -euo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -110,5 +111,32 @@ mkdir "$work/unparsed"
 cp "$result"/slack_*.csv "$work/unparsed/"
 sed -i 's/^\(model,constrained,func,ff,backend_inputs,setup,\).*/\1n\/a/' "$work/unparsed/slack_model_func_ff.csv"
 expect "unparsed figure" "$work/unparsed" "backend_inputs setup reads 'n/a'"
+
+# transition points of a session on bad inputs
+points_session() {
+  local name=$1 sdc=$2 clock_points=$3 line=$4
+  local folder=$work/$name
+  mkdir -p "$folder"
+  cp "$result"/arrival_func_ff.tcl "$folder/"
+  read -r netlist spef < "$result/top.txt"
+  local libs
+  libs=$(sed -n "s/^FAST_LIB_FILES: //p" "$result/libs_FAST.txt")
+  if TRIAL_STEP=model TRIAL_MODE=func TRIAL_CORNER=ff TRIAL_VIEWS=$views TRIAL_OUT=$folder TRIAL_LIBS="$libs" \
+      TRIAL_MODEL_LATE=$views/lib/pombal_btb_func_ff_late.lib TRIAL_MODEL_EARLY=$views/lib/pombal_btb_func_ff_early.lib \
+      TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef TRIAL_SDC=$sdc TRIAL_PINS=1 TRIAL_CLOCK_TRANSITIONS="$clock_points" \
+      TRIAL_DATA_TRANSITIONS="20 60" \
+      sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$folder/model.log" 2>&1; then
+    fail "$name: the sta session passed"
+  fi
+  grep -qF -- "$line" "$folder/model.log" || fail "$name: the session failed, but not on '$line': $(tail -3 "$folder/model.log")"
+  echo "$name: the session fails on '$line', as it must"
+}
+
+grep -v '^set_driving_cell ' "$project/tests/cases/trial/func.sdc" > "$work/undriven.sdc"
+points_session "no drive line" "$work/undriven.sdc" "30 90" "does not drive every input by BUFx2_ASAP7_75t_R in one line"
+{ cat "$project/tests/cases/trial/func.sdc"; echo "set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]"; } \
+  > "$work/clock_driven.sdc"
+points_session "driving cell kept on clk" "$work/clock_driven.sdc" "30 90" "point 30ps: slew_max_rise of clk is"
+points_session "one clock transition" "$project/tests/cases/trial/func.sdc" "30" "two clock and two data transitions expected"
 
 echo "PASS: the check failed on each bad input"
