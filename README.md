@@ -140,11 +140,14 @@ project has short checks of its own. Each was seen to fail on a bad input
 | revision B inside its boundary: north, west and south pins with revision A's names, layers and rectangles, the die at 95% of A's width with A's height and origin, no cell, wire, via, pin or supply shape in the strip or outside the die | `make check-layout` (`make check-boundary`); its bad inputs `make check-boundary-negative` |
 | insertion delay, skew at the port registers and the SRAMs, clock slew | `make clock-report REV=a` |
 | proofs that the survivors of the sign-off mutant check change no port, each with a negative variant that must fail | `make mutant-proofs` |
-| hand-off views: the abstract's reserved M7 stripes left open, each timing model against the block's own timing within 3 ps, the GDS's macros as placed (the SRAM's missing layout waived by name) | `make views REV=a`; their bad inputs `make views-tests REV=a` |
+| hand-off views: the abstract's reserved M7 stripes left open and no obstruction within its layer's spacing of a pin or of the pin's way to the edge, each write_timing_model model against the block's own timing within 3 ps, the late and early models against flat timing behind the block's ports, the GDS's macros as placed (the SRAM's missing layout waived by name) | `make views REV=a`; their bad inputs `make views-tests REV=a` |
+| chip-level trial: the abstract routed in a generated top with zero violations, every pin joined, nothing inside the outline but the buses in the stripes and the supply, no new marker of the kit's deck on the merged GDS | `make integration-trial REV=a`; bad inputs `make trial-tests REV=a` |
+| the trial top timed with the late and early models against flat timing, every port group's worst setup and hold within 3 ps, in both modes at SS and FF | `make trial-timing REV=a` |
 | the ECO's delay-cell route: every untouched net's wires unchanged, the touched nets carrying their own route | `make check-eco-wires REV=a` (in `make eco`); bad inputs `make check-eco-wires-negative` |
 
-The design is flat, one netlist in each outline, so flat timing across a hierarchy does not
-apply.
+Each level is flat, one netlist in each outline. Flat timing across the hierarchy that a chip
+builds on the block is the trial's: `make trial-timing` times the block's netlist and parasitics
+inside the routed trial top against the models.
 
 ## Contents
 
