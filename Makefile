@@ -44,7 +44,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
 .PHONY: help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
-	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
+	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
 	@echo "make model                             reference model's unit tests"
@@ -77,6 +77,7 @@ help:
 	@echo "make check-boundary                    revision B's kept pins, die and strip against revision A"
 	@echo "make check-boundary-negative           check-boundary on bad copies of revision B's database, each must fail"
 	@echo "make clock-report [REV=a|b]            insertion delay, skew and clock slew of the final database"
+	@echo "make compare-builds REV=a OTHER_BUILD=DIR  this build's final views against another build's"
 
 # Revision B takes revision A's netlist as it is.
 ifeq ($(REV),a)
@@ -330,6 +331,17 @@ clock-report:
 	ODB_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS),$(FLOW_RESULTS))/$(CLOCK_STAGE).odb \
 		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS)/6_final.spef) CLOCK_CORNER=$(CLOCK_CORNER) \
 		openroad -no_splash -exit scripts/clock_report.tcl
+
+# this build's final netlist, DEF, parasitics and GDS against another build of the same level,
+# leaving out the dates that the SPEF and GDS carry: make compare-builds REV=a OTHER_BUILD=DIR/build/flow/reva
+OTHER_BUILD ?=
+compare-builds:
+	test -n "$(OTHER_BUILD)"
+	$(PYTHON) scripts/compare_builds.py $(FLOW_BUILD) $(OTHER_BUILD) --revision $(REV)
+
+# compare-builds on copies of this build with one fault each, written at test time
+compare-builds-negative:
+	tests/rebuild/negative.sh $(FLOW_BUILD) $(REV) build/rebuild_negative
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

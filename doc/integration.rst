@@ -884,10 +884,68 @@ largest where that wire is longest. On run F5's database before its ECO, with
 the ``vic_*`` port buffers 31 um from their pins, this made ``vic_ready``
 13.9 ps early; with every port buffer at its pin the error is under 2 ps.
 Against the block as constrained, with its derates, the models are 5 to 50
-ps early in revision A and 5 to 59 ps in revision B, which is the derate that they leave out and the chip applies.
+ps early in revision A and 5 to 59 ps in revision B, which is the derate that
+write_timing_model leaves out and the late and early models carry.
 
 ``make views-tests`` runs each view check on a bad input: the abstract check
-on the abstract before the cut and against the other revision's stripes, the
-model check with each mode's model of the other corner and with the ``func``
-model against the ``shift`` block, and the GDS check on an empty SRAM cell
-and a wrong macro count, beside a GDS with a filled SRAM cell that passes.
+on the abstract before the cut, on one cut at the stripes alone as in release
+1.0, against the other revision's stripes, and with a pin moved under the
+obstruction on each of M4, M5 and M9; the model check with each mode's model
+of the other corner and with the ``func`` model against the ``shift`` block;
+the GDS check on an empty SRAM cell and a wrong macro count, beside a GDS
+with a filled SRAM cell that passes; and the late and early models' check and
+corrections on shifted models, missing and unreadable figures and points.
+
+Chip-level trial
+================
+
+``make integration-trial REV=a`` places the revision's views in a trial top
+and routes it as a chip would. ``scripts/trial_top.py`` generates the top from
+the pin table, the M7 stripes and the abstract, and keeps it under
+``tests/cases/trial_reva`` and ``tests/cases/trial_revb``. The block stands
+flush with the east edge, with 20.16 um of margin on the north, west and south
+sides (35 times 0.576 um, so that the block's M3 to M7 tracks stay on the
+top's). Each of the 519 signal pins has a top port on the die edge that faces
+it, on the pin's layer and track, joined to it by one net. Bus nets run from
+the north edge to the south edge over the block inside the reserved M7
+stripes, 28 a stripe (922 in revision A, 868 in B). M9 straps of the top lie
+over the block's M9 straps and run into the margins, where M8 straps join
+them with V8 arrays and the VDD and VSS ports stand.
+
+The top is routed by CUGR and the detailed router on a pinned thread count.
+OpenROAD's default global router merges a block's obstructions on each layer
+into one rectangle, which closes the stripes, so a chip that routes buses
+over the block with OpenROAD must use CUGR (``global_route -use_cugr``). The
+detailed router fits 30 wires in a stripe, 0.072 um from the obstruction, but
+CUGR gives a stripe about 28. With 30 a stripe, 67 bus nets went round the
+block and their turns near the die edge broke the kit's M5.S.5, which the
+router does not know (run T1).
+
+``scripts/check_trial.py`` then requires zero routing violations, every pin
+and port joined by wire, no top wire or via inside the block's outline except
+bus wires on M7 inside the stripes and the supply on M8 and M9, and no new
+marker of the kit's deck on the GDS merged from the top and the block's own.
+The deck runs on both GDS files with the layers that its rules on M4 to M9
+and V4 to V8 read, since the top draws on no other layer, and a marker of the
+merged GDS in a cell and at a shape where the block's run has it is the
+block's own. ``make trial-tests`` runs the checks on bad copies of the routed
+trial, each of which must fail.
+
+``make trial-timing REV=a`` times the routed trial in ``func`` and ``shift``
+at SS and FF, once with the late and early models and once flat, with the
+block's netlist and SPEF in place of the models. The top's constraints
+(``tests/cases/trial``) are the block's, with the port budgets at the top's
+ports and each clock reaching the block's pin early by the block's insertion
+delay, which a session of the block alone measures as the block's own
+constraints do. Each boundary net carries the top's and the block's wires
+joined at the pin (``scripts/stitch_spef.py``), because OpenSTA takes a
+driver's parasitics from the top net. Every port group's worst setup and hold
+slack must agree within 3 ps between the two.
+
+In run F10 (release 1.1) both revisions' trials routed to zero violations
+with every pin joined, 922 bus nets across revision A and 868 across B, and no
+new marker on the merged GDS. The models agreed with flat timing within
+2.9 ps in revision A and 2.5 ps in B, the worst figure in both the resets'
+setup in ``shift`` at SS. Hold between the block's own registers read
++10.2 ps (A) and +10.0 ps (B) at FF in ``func`` in flat timing at the top,
+the block's own sign-off figures.

@@ -1,5 +1,5 @@
-D1: where two builds of one flow part
-====================================
+D1: where two builds of one flow part, and run F10
+==================================================
 
 Run D1 builds both revisions again from a fresh clone of commit 115e34f, at
 the thread counts of run F9 (synthesis on 14 threads, each level's floorplan
@@ -85,9 +85,38 @@ The router repeats itself on one database, and the supply pin order makes no
 difference to it, but it parts on the two databases, whose only difference
 is the instance numbering. The numbering comes from OpenROAD's resizer, which
 adds and removes cells while it tries its moves, and is not set by the
-project's scripts, so it is named as the step where a rebuild parts. The one
-unordered walk that the project's own flow scripts held, a Python set in
-``flow/eco_route.py``, now goes in name order. Two builds therefore give the
-same layout through global route, apart from cell numbers, and a routed
-layout that differs in detail, by a few picoseconds and a few cells in the
-sign-off figures.
+project's scripts, so it is named as the step where a rebuild can part. The
+one unordered walk that the project's own flow scripts held, a Python set in
+``flow/eco_route.py``, now goes in name order.
+
+Run F10, the third build of the same flow (a clean clone of commit 22d7c7c,
+``make signoff`` with ``NUM_CORES=14``, stopped after the ECO, see
+``runs/f10_release.rst``), did not part from run F9. Its clock-tree databases
+have run F9's digests in both revisions, revision B's every later stage too,
+and revision A's global-routed database another digest, but its detailed
+route took the same violations pass by pass (15,330 after pass 0, 0 after
+pass 9) to the same 582,834 um of wire, and its routed DEF is run F9's byte
+for byte. ``make compare-builds`` (``scripts/compare_builds.py``) found the
+final netlist, DEF, parasitics and GDS of both revisions the same as run F9's,
+leaving out the dates of writing in the SPEF and GDS:
+
+.. code-block:: text
+
+   same     6_final.v      04f3dc2caa19 04f3dc2caa19
+   same     6_final.def    80becc70dced 80becc70dced
+   same     6_final.spef   78ace31f3253 78ace31f3253
+   same     6_final.gds    34d3ba0d9c96 34d3ba0d9c96
+   PASS: the final netlist, DEF, parasitics and GDS are the same (.../full2/main/build/flow/reva against .../full3/main/build/flow/reva, stage databases for information)
+   same     6_final.v      041e7f7efb5c 041e7f7efb5c
+   same     6_final.def    58eefd17c7dd 58eefd17c7dd
+   same     6_final.spef   7ba90fbc97a1 7ba90fbc97a1
+   same     6_final.gds    9eace47f37dc 9eace47f37dc
+   PASS: the final netlist, DEF, parasitics and GDS are the same (.../full2/main/build/flow/revb against .../full3/main/build/flow/revb, stage databases for information)
+
+A rebuild at the release's thread counts therefore gives the release's
+layouts when the timing repair of the clock-tree stage numbers its cells as
+in the release, as runs F9 and F10 did, and a routed layout that differs in
+detail when it does not, as run D1 did. ``tests/rebuild/negative.sh`` (``make
+compare-builds-negative``) fails the comparison on a GDS with one coordinate
+moved by a database unit, a GDS cut short, a SPEF with one capacitance doubled
+and a missing netlist, and passes it on the build against itself.

@@ -301,6 +301,56 @@ record.
      - 0, LVS clean
      - 8,980.6 routed
      - f9_release.rst
+   * - T1
+     - both
+     - chip-level trial tops of run F9's views, routed; abstract and models
+     - not run
+     - not run
+     - not run
+     - CUGR
+     - 0 new markers (28 bus nets a stripe)
+     - not run
+     - t1_integration_trial.rst
+   * - D1
+     - both
+     - make grt of 115e34f from a clean clone, compared with F9 stage by stage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - d1_rebuild.rst
+   * - D2
+     - revision A
+     - first detailed-route pass on D1's and F9's global-routed databases
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15,332 and 15,330 after pass 0
+     - not run
+     - d1_rebuild.rst
+   * - F10
+     - revision A
+     - make signoff of 22d7c7c through the ECO, then of 15ec8d1, SIGNOFF PASS; release 1.1, F9's layout
+     - +17.0
+     - 0
+     - +10.2 ps
+     - 0
+     - 0, LVS clean
+     - 8,988.1 routed
+     - f10_release.rst
+   * - F10
+     - revision B
+     - make signoff of 22d7c7c through the ECO, then of 15ec8d1, SIGNOFF PASS; release 1.1, F9's layout
+     - +21.8
+     - 0
+     - +10.0 ps
+     - 0
+     - 0, LVS clean
+     - 8,980.6 routed
+     - f10_release.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -10,19 +10,20 @@ its width on the east edge to the direction predictor.
 
 ![Revision B after routing and the ECO (run F9)](runs/images/f9_revb_route_small.png)
 
-Revision B after routing and the ECO (run F9, release 1.0), the routing view of the flow's final
+Revision B after routing and the ECO (run F9, release 1.0, whose layout release 1.1 keeps), the routing view of the flow's final
 report. The twelve SRAMs stand in three groups along the south edge, each group around a channel
 of input and output registers, and the north band and east column hold the logic.
 
 ## Targets and results
 
-Both levels are **signed off**. Run F9, one `make signoff` of commit 956d24d from a clean clone,
-gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and every own
-check passed on both final databases; signoff/pending is empty. Release 1.0 is that run
-(below). Record: `runs/f9_release.rst`, with every sign-off item in `runs/f9_signoff_reva.txt` and
-`runs/f9_signoff_revb.txt`.
+Both levels are **signed off**. Release 1.1 is run F10 (below): the whole `make signoff` of commit
+15ec8d1 gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and
+every own check and the chip-level trial passed on both levels; signoff/pending is empty. Its
+layouts are those of run F9 (release 1.0), and so are its sign-off figures, which the table gives.
+Records: `runs/f10_release.rst`, with every sign-off item in `runs/f10_signoff_reva.txt` and
+`runs/f10_signoff_revb.txt`, and `runs/f9_release.rst`.
 
-| target (the specification's) | limit | revision A (run F9, commit 956d24d) | revision B (run F9, commit 956d24d) |
+| target (the specification's) | limit | revision A (runs F9 and F10, the same layout) | revision B (runs F9 and F10, the same layout) |
 |---|---|---|---|
 | core clock, setup, SS, extracted | 1,072 ps | +17.0 ps (TT +160.7, FF +242.2), TNS 0 | +21.8 ps (TT +168.6, FF +242.8), TNS 0 |
 | hold, every corner, 8 ps uncertainty | no violation | +21.6 ps at SS, +18.6 at TT, +10.2 at FF | +15.0 ps at SS, +18.6 at TT, +10.0 at FF |
@@ -41,7 +42,7 @@ check passed on both final databases; signoff/pending is empty. Release 1.0 is t
 | power, TT, bench run `workload` | | 70.50 mW, of which SRAMs 61.73 mW (estimate) | 70.33 mW, of which SRAMs 61.72 mW (estimate) |
 | coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | the same |
 | mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| timing models against the block | within a few ps | every group within 1.9 ps at SS and FF, both modes | every group within 1.3 ps at SS and FF, both modes |
+| timing models against flat timing at the trial top | within a few ps | every port group within 2.9 ps of flat timing, both modes at SS and FF (run F10) | within 2.5 ps (run F10) |
 
 The locked `cells = 100000` is a ceiling at twice the specification's estimate of about 50,000
 cells, since synthesis settings alone move the count by half, so the `size` check bounds the
@@ -51,29 +52,84 @@ at filter depth 52 (run F9).
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 956d24d. Its run is F9: `make signoff` of a clean clone of that commit
-(NUM_CORES=14, 2 h 52 min 40 s, 17 of 17 steps passed), followed by
-`signoff run signoff/pombal_btb_revX.toml --release -j 4` on each level's build of the same run.
+Release 1.1 is commit 15ec8d1, with the layouts of release 1.0. Its run is F10
+(`runs/f10_release.rst`). A clean clone of commit 22d7c7c, whose RTL, constraints, flow and limits
+are those of 15ec8d1, built both levels with `make signoff` (NUM_CORES=14) through the ECO in
+2 h 18 min and was stopped there, because the scripts of the timing models had changed since.
+Commit 15ec8d1 was then checked out clean in the same clone, and its `make signoff` found every
+flow stage up to date and ran the whole sign-off of each level, the views, the chip-level trial
+and every own check. `signoff run signoff/pombal_btb_revX.toml --release -j 4` then ran on each
+level of that build.
 
 | level | `make signoff` sign-off | `--release` |
 |---|---|---|
 | `pombal_btb_reva` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 | `pombal_btb_revb` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 
-The own checks of the run passed on both levels: views and their bad-input tests, the scan shift
+Every own check of the run passed on both levels: the views and their bad-input tests, the
+chip-level trial with its bad-input tests and its timing against flat timing, the scan shift
 through all eight chains, the four-state reset simulations of both netlists and of the RTL, the
-clock report, and `make check-layout` with revision B's boundary check (519 north, west and south
-pins at revision A's rectangles, 94.99% of A's width, nothing in the 10.098 um strip). The figures
-are those of the table above. No check is unmet; the one waiver is the GDS check's, of the
-SRAM's missing layout, below. The status lines of both release runs
-are in `runs/release_1.0_reva.txt` and `runs/release_1.0_revb.txt`.
+clock report and `make check-layout` with revision B's boundary check. The one waiver is the GDS
+check's, of the SRAM's missing layout. The status lines of both release runs are in
+`runs/release_1.1_reva.txt` and `runs/release_1.1_revb.txt`.
 
-The hand-off views are built by `make views REV=a` and `REV=b` and are not committed; their
-sizes in run F9 are in `runs/f9_release.rst`. The views' notes file of release 1.0 states that
-every macro cell of the GDS holds its layout; the SRAMs have none (the kit ships none), which the
-GDS check waives by name. The notes' generator was corrected after the release.
+The final netlist, DEF, parasitics and GDS of both levels are those of run F9 (release 1.0),
+leaving out the dates of writing (`make compare-builds`, `runs/d1_rebuild.rst`), so the sign-off
+figures in the table above hold for both releases.
+
+Changes since release 1.0:
+
+- The abstract is cut back from every pin shape by the largest spacing of the pin's layer and
+  opened to the block edge along it, and each M9 supply strap is cleared over the block's height.
+  Release 1.0's abstract fails the new pin-access rule of `scripts/abstract_lef.py` on all 521
+  pins.
+- The views' notes no longer state that every macro of the GDS holds its layout; the SRAMs have
+  none, which the GDS check waives by name.
+- The timing models are a late and an early model for each mode and corner, which carry the
+  block's on-chip variation derates, both clock-to-output edges and the dependence on the clock
+  and data pins' transitions (`doc/integration.rst`, timing models). Release 1.0's models,
+  written by write_timing_model alone, read input setup 20 to 45 ps and output hold up to 147 ps
+  optimistic at the trial top (run T1).
+- `make integration-trial`, `make trial-tests` and `make trial-timing` route the abstract in a
+  chip-level trial top and time the models against flat timing there, and `make signoff` runs
+  them on both levels.
+- The ECO's route removes the changed nets' wires in name order.
+
+The chip-level trial of run F10 (`runs/f10_release.rst`), on 4 threads for each revision:
+
+| figure | revision A | revision B |
+|---|---|---|
+| signal nets of the top routed, block pins joined | 1,441, all 519 pins | 1,387, all 519 pins |
+| bus nets across the block inside the M7 stripes | 922 (28 a stripe) | 868 |
+| detailed-route violations | 0 | 0 |
+| wire | 163,994 um | 155,001 um |
+| route time | 561 s | 527 s |
+| new markers of the kit's deck on the merged GDS | 0 (8,430 against the block's 8,429) | 0 (8,214 against 8,213) |
+| models against flat timing, worst of 68 figures | +2.9 ps (resets' setup, shift, SS) | +2.5 ps (the same) |
+| hold between the block's registers, flat, func FF | +10.2 ps, as sign-off | +10.0 ps, as sign-off |
+
+### Rebuilds
+
+Two builds of one commit at the release's thread counts (`NUM_CORES=14`, each level's flow on 7
+threads) write the same databases through detailed placement, bit for bit (runs D1, F9, F10). The
+timing repair of the clock-tree stage, in OpenROAD's resizer, numbers the cells that it adds in an
+order that can differ between runs, with the same cells, places and connections. The detailed
+router's result follows that numbering: when the numbers agree, as in runs F9 and F10, the final
+netlist, DEF, parasitics and GDS are the same; when they do not, as in run D1, the router
+parts in its first pass (15,332 violations against 15,330 in revision A) and the routed layout
+differs in detail. `make compare-builds REV=a OTHER_BUILD=DIR/build/flow/reva` compares a
+rebuild's final views with another build's.
+
+## Release 1.0
+
+Release 1.0 is commit 956d24d, run F9 (`runs/f9_release.rst`): `make signoff` of a clean clone
+(2 h 52 min 40 s, 17 of 17 steps passed) and `signoff run --release -j 4` on each level, every
+verdict SIGNOFF PASS (28 passed in the whole runs, 29 with `--release`). The status lines of both
+release runs are in `runs/release_1.0_reva.txt` and `runs/release_1.0_revb.txt`. The views'
+notes file of release 1.0 states that every macro cell of the GDS holds its layout, which is
+wrong for the SRAMs.
 
 ## Tools
 
@@ -111,7 +167,8 @@ synthesis took 2.5 min; floorplan, placement, the tree stage and global route 30
 (B); detailed route 1 h 19 min (A) and 1 h 10 min (B) on 7 threads each; the ECO and the whole
 sign-off run 38 min (A) and 32 min (B); the views and own checks of both levels 23 min; 2 h 53 min
 in all. The two detailed routes side by side held 46 GB, so a machine of 48 GB needs a swap file
-in reserve (run F9 used none). `make help` lists the targets for single stages and
+in reserve (run F9 used none). With the flow stages up to date, the sign-off runs, the views, the
+chip-level trial of both levels and the own checks took 1 h 1 min in run F10. `make help` lists the targets for single stages and
 checks, each for `REV=a` or `REV=b`.
 
 The ECO (`make eco`) times the routed database with its extracted parasitics and the port budgets
@@ -166,8 +223,8 @@ inside the routed trial top against the models.
 
 ## Open
 
-Nothing of the specification is open: both levels pass sign-off and the own checks in run F9. These
-are the limits of what was run and the weaknesses known:
+Nothing of the specification is open: both levels pass sign-off, the own checks and the chip-level
+trial in run F10. These are the limits of what was run and the weaknesses known:
 
 - The kit ships `fakeram_256x64` without layout and with one typical Liberty view. The SRAMs are
   empty cells in the GDS (the view's GDS check waives their layout by name), LVS and DRC take them
@@ -175,11 +232,35 @@ are the limits of what was run and the weaknesses known:
   drop, is an estimate. The memory's own views must replace the model at the chip level.
 - Static drop is computed from assumed bump sites on M9 (`doc/integration.rst`, power feed); the
   chip's bump map must confirm them.
-- The abstract, whose whole-layer obstructions cover the pin shapes on M4, M5 and M9 too, has not
-  been tried in a chip-level route, and the timing models were read back
-  only by the project's model check, not into a chip-level timing run.
-- The two detailed routes of `make signoff` side by side held 46 GB in run F9, close to the
-  machine's 48 GB; a swap file was kept in reserve and not used.
+- The chip-level trial is the project's own top, not a chip: its ports stand on the die edge
+  20.16 um from the block, its buses fill the stripes at 28 nets, and its grid is M8 and M9
+  straps in the margins. A chip that routes buses over the block with OpenROAD must use CUGR,
+  because the default global router merges a block's obstructions on each layer into one
+  rectangle and closes the stripes, and CUGR gives a stripe about 28 tracks of the 30 that the
+  detailed router fits (run T1).
+- The trial's DRC runs the kit's deck on the layers that its 101 rules on M4 to M9 and V4 to V8
+  read, on the block's GDS and on the merged GDS, and takes the other 157 rules as unchanged
+  because the top draws on no layer that they read; the whole deck was not run on the merged GDS.
+  A marker of the merged GDS in a cell and at a shape where the block's run has it counts as the
+  block's own (one `V5.M6.AUX.2` in the via cell `VIA_VIA56` in each revision).
+- The timing models equal flat timing at the ports' nominal drive (BUFx2) and follow each pin's
+  transition along two points a port class; the term in which the clock and data transitions act
+  together is left out (below 0.01 ps at the far corner on the stand-in top, run T1). Output arcs
+  do not follow an input's transition: a slow `rst_n` edge slows the func clock-to-output of the
+  ready outputs in flat timing by up to 3.1 ps at SS and the shift arc from `rst_n` to
+  `req_ready` by up to 13.4 ps, which the models do not show. The func models have no arc from
+  `rst_n` to the ready outputs, since OpenSTA leaves out the synchronizer's clear-to-output arc by
+  default, in the block's own timing too; enabled, `res_ready` falls 448.5 ps after `rst_n` at SS
+  in revision A, within its 482 ps (run F9's database). The reset arcs hold only under the block's
+  own `set_max_delay -ignore_clock_latency` form.
+- In shift, the flat run at the trial top times hold only between the 2,156 of 8,902 registers
+  that no clock gate holds open, so its inside-block hold figure at FF (+16.2 ps in A, +16.8 ps in
+  B) covers less than sign-off's (+10.2 and +10.0 ps).
+- A rebuild can part from the release at the clock-tree stage's timing repair, whose cell
+  numbering the project does not set; it then gives a routed layout that differs in detail (run
+  D1). `make compare-builds` shows whether a rebuild repeats the release.
+- The two detailed routes of `make signoff` side by side held 46 GB in run F9 and peaked at 24.2
+  and 22.9 GB in run F10, close to the machine's 48 GB; a swap file was kept in reserve.
 - The ECO's router missed one M3 corner-spacing violation beside a moved port buffer in both ECO
   runs of revision A on run F5's database (`runs/f5_eco_edits.rst`); the final databases of runs F8
   and F9 pass `routing` with no violation. The ECO reads only its own router's violation report of
