@@ -351,6 +351,16 @@ record.
      - 0, LVS clean
      - 8,980.6 routed
      - f10_release.rst
+   * - R1
+     - both
+     - trial timing checks on F10's views and trial tops
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r1_review_points.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

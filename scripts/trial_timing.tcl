@@ -376,13 +376,16 @@ proc record_transitions {point names file_var} {
 }
 
 # The port's own edge is checked: its transition is the one set, and the path report shows no delay
-# between the input's external delay or clock source latency and the port.
+# between the input's external delay or clock source latency and the port. Every fault of the point is
+# reported before the session stops, since a driver whose edge happens to match the point passes the
+# transition check alone.
 proc check_edge {point port transition} {
   upvar #0 reports reports
+  set faults {}
   foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
     set value [get_property [get_ports $port] $property]
     if {abs($value - $transition) > 0.001} {
-      fail "point $point: $property of $port is $value ps, $transition ps set"
+      lappend faults "$property of $port is $value ps, $transition ps set"
     }
   }
   set path_port {res_entry[9]}
@@ -398,12 +401,18 @@ proc check_edge {point port transition} {
     if {[regexp $pattern $line -> delay]} {
       set found 1
       if {$delay != 0} {
-        fail "point $point: $port has a driver delay of $delay ps"
+        lappend faults "$port has a driver delay of $delay ps"
       }
     }
   }
   if {!$found} {
-    fail "point $point: no line of $port in the path from $path_port"
+    lappend faults "no line of $port in the path from $path_port"
+  }
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 end-1] {
+      puts "FAIL trial timing: point $point: $fault"
+    }
+    fail "point $point: [lindex $faults end]"
   }
   puts "point $point: $port transition $transition ps, no driver delay"
 }

@@ -4,7 +4,9 @@
 # SS with every setup arc 20 ps later, an early func model at FF with every clock-to-output 20 ps earlier,
 # a report with a figure left out, and one with a figure that does not parse. Each must make the check
 # fail on exactly that figure. The transition points of a session are then tried with constraints that
-# lack the drive line and with constraints that keep a driving cell on clk, and with one clock transition.
+# lack the drive line, with constraints that keep a driving cell on clk, with a drive resistance on clk
+# and on res_entry[9] that gives each edge exactly the point's transition, with no path from res_entry[9],
+# and with one clock transition. The finished run's own sessions must have passed every point.
 set -euo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -16,7 +18,7 @@ views=$(realpath "$2")
 result=$(realpath "$3")
 project=$(realpath "$(dirname "$0")/../..")
 python=${PYTHON:-python3}
-work=$(mktemp -d /tmp/trial_timing_test.XXXXXX)
+work=$(mktemp -d "${TMPDIR:-/tmp}/trial_timing_test.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
 fail() {
@@ -112,24 +114,66 @@ cp "$result"/slack_*.csv "$work/unparsed/"
 sed -i 's/^\(model,constrained,func,ff,backend_inputs,setup,\).*/\1n\/a/' "$work/unparsed/slack_model_func_ff.csv"
 expect "unparsed figure" "$work/unparsed" "backend_inputs setup reads 'n/a'"
 
+# transition points of the finished run's sessions
+for log in "$result"/{flat,raw,model}_{func,shift}_{ss,ff}.log; do
+  [[ -f $log ]] || continue
+  grep -q '^FAIL' "$log" && fail "$log: the good session failed"
+  count=$(grep -c 'no driver delay$' "$log" || true)
+  [[ $count -eq 8 ]] || fail "$log: $count of 8 port edges checked"
+  checked=$((${checked:-0} + 1))
+done
+[[ ${checked:-0} -gt 0 ]] || fail "no session log of the transition points in $result"
+echo "good inputs: every port edge of the $checked sessions without a driver delay"
+
 # transition points of a session on bad inputs
-points_session() {
-  local name=$1 sdc=$2 clock_points=$3 line=$4
+points_run() {
+  local name=$1 sdc=$2 clock_points=$3
   local folder=$work/$name
   mkdir -p "$folder"
   cp "$result"/arrival_func_ff.tcl "$folder/"
   read -r netlist spef < "$result/top.txt"
   local libs
   libs=$(sed -n "s/^FAST_LIB_FILES: //p" "$result/libs_FAST.txt")
-  if TRIAL_STEP=model TRIAL_MODE=func TRIAL_CORNER=ff TRIAL_VIEWS=$views TRIAL_OUT=$folder TRIAL_LIBS="$libs" \
-      TRIAL_MODEL_LATE=$views/lib/pombal_btb_func_ff_late.lib TRIAL_MODEL_EARLY=$views/lib/pombal_btb_func_ff_early.lib \
-      TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef TRIAL_SDC=$sdc TRIAL_PINS=1 TRIAL_CLOCK_TRANSITIONS="$clock_points" \
-      TRIAL_DATA_TRANSITIONS="20 60" \
-      sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$folder/model.log" 2>&1; then
+  TRIAL_STEP=model TRIAL_MODE=func TRIAL_CORNER=ff TRIAL_VIEWS=$views TRIAL_OUT=$folder TRIAL_LIBS="$libs" \
+    TRIAL_MODEL_LATE=$views/lib/pombal_btb_func_ff_late.lib TRIAL_MODEL_EARLY=$views/lib/pombal_btb_func_ff_early.lib \
+    TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef TRIAL_SDC=$sdc TRIAL_PINS=1 TRIAL_CLOCK_TRANSITIONS="$clock_points" \
+    TRIAL_DATA_TRANSITIONS="20 60" \
+    sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$folder/model.log" 2>&1
+}
+
+points_session() {
+  local name=$1 sdc=$2 clock_points=$3 line=$4
+  if points_run "$name" "$sdc" "$clock_points"; then
     fail "$name: the sta session passed"
   fi
-  grep -qF -- "$line" "$folder/model.log" || fail "$name: the session failed, but not on '$line': $(tail -3 "$folder/model.log")"
+  local log=$work/$name/model.log
+  grep -qF -- "$line" "$log" || fail "$name: the session failed, but not on '$line': $(tail -3 "$log")"
   echo "$name: the session fails on '$line', as it must"
+}
+
+# A drive resistance sets an edge of cap times resistance and adds the same delay. A session at 1 kohm
+# gives each edge's load, and the resistance that makes every edge exactly the point's transition then
+# leaves the delay check alone to fail.
+matched_drive() {
+  local name=$1 port=$2 transition=$3
+  local probe="$name, 1 kohm"
+  { cat "$project/tests/cases/trial/func.sdc"; echo "set_drive 1 [get_ports {$port}]"; } > "$work/probe.sdc"
+  points_session "$probe" "$work/probe.sdc" "30 90" "point 30ps: slew_max_rise of $port is"
+  cp "$project/tests/cases/trial/func.sdc" "$work/matched.sdc"
+  local side edge load
+  for side in max min; do
+    for edge in rise fall; do
+      load=$(grep -F "point 30ps: slew_${side}_$edge of $port is " "$work/$probe/model.log" \
+        | sed -n 's/.* is \([0-9.]*\) ps, .*/\1/p')
+      [[ -n $load ]] || fail "$name: no $side $edge transition of $port at 1 kohm"
+      echo "set_drive -$edge -$side $(awk -v t="$transition" -v s="$load" 'BEGIN {printf "%.9g", t / s}') [get_ports {$port}]" \
+        >> "$work/matched.sdc"
+    done
+  done
+  points_session "$name" "$work/matched.sdc" "30 90" "point 30ps: $port has a driver delay of"
+  if grep "slew_" "$work/$name/model.log" | grep -qF " of $port is "; then
+    fail "$name: the matched drive changed the transition of $port: $(grep "slew_" "$work/$name/model.log" | head -1)"
+  fi
 }
 
 grep -v '^set_driving_cell ' "$project/tests/cases/trial/func.sdc" > "$work/undriven.sdc"
@@ -137,6 +181,12 @@ points_session "no drive line" "$work/undriven.sdc" "30 90" "does not drive ever
 { cat "$project/tests/cases/trial/func.sdc"; echo "set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]"; } \
   > "$work/clock_driven.sdc"
 points_session "driving cell kept on clk" "$work/clock_driven.sdc" "30 90" "point 30ps: slew_max_rise of clk is"
+grep -qF "point 30ps: clk has a driver delay of" "$work/driving cell kept on clk/model.log" \
+  || fail "driving cell kept on clk: the driver delay check did not fail"
+matched_drive "drive on clk at the point's transition" clk 30
+matched_drive "drive on res_entry[9] at the point's transition" "res_entry[9]" 20
+{ cat "$project/tests/cases/trial/func.sdc"; echo "set_false_path -from [get_ports {res_entry[9]}]"; } > "$work/no_path.sdc"
+points_session "no path from res_entry[9]" "$work/no_path.sdc" "30 90" "point 30ps: no line of clk in the path from res_entry[9]"
 points_session "one clock transition" "$project/tests/cases/trial/func.sdc" "30" "two clock and two data transitions expected"
 
 echo "PASS: the check failed on each bad input"
