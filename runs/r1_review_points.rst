@@ -50,6 +50,39 @@ driver delay (``good inputs: every port edge of the 12 sessions without a
 driver delay``). The whole script ends ``PASS: the check failed on each bad
 input`` on both revisions, in 69 s (A) and 62 s (B).
 
+Port registers
+--------------
+
+The clock report and the arrival step of the trial timing take the port
+registers from one procedure, ``scripts/port_registers.tcl``, where each had
+its own copy of the same 15 lines. The clock report of each revision's final
+database with its SPEF at SS, and the whole trial timing of each routed top
+(arrival, flat, model and compare), were run before and after the change.
+The clock reports are equal line for line, and every slack and arrival file
+of the trial timing is equal byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, before and after
+     - Revision B, before and after
+   * - ``core_clk`` port registers, clock report, SS
+     - 626, mean 483.8 ps, largest offset 37.9 ps
+     - 624, mean 470.5 ps, largest offset 18.3 ps
+   * - ``apb_clk`` port registers, clock report, SS
+     - 81, mean 104.8 ps, largest offset 5.0 ps
+     - 81, mean 103.1 ps, largest offset 1.6 ps
+   * - ``core_clk`` port registers and their mean, arrival step, func SS
+     - 626, 452.1 ps
+     - 624, 439.3 ps
+   * - ``core_clk`` port registers and their mean, arrival step, shift SS
+     - 1,600, 445.9 ps
+     - 1,601, 440.4 ps
+   * - models against flat timing
+     - PASS, 72 figures, worst +2.9 ps
+     - PASS, 72 figures, worst +2.5 ps
+
 Commands
 --------
 
@@ -57,6 +90,10 @@ Commands
 
    TMPDIR=WORK/tmp tests/trial_timing/run.sh a F10/build/views/reva F10/build/views/work_reva/reference
    TMPDIR=WORK/tmp tests/trial_timing/run.sh b F10/build/views/revb F10/build/views/work_revb/reference
+   ODB_FILE=F10/build/flow/revX/results/asap7/pombal_btb_revX/eco/6_final.odb \
+     SPEF_FILE=F10/build/flow/revX/results/asap7/pombal_btb_revX/eco/6_final.spef \
+     openroad -threads 1 -no_splash -exit scripts/clock_report.tcl
+   TRIAL_JOBS=4 scripts/trial_timing.sh X F10/build/views/revX F10/build/trial/revX WORK/trial_timing_revX
 
-``F10`` is the build of run F10 and ``WORK`` the run's own folder.
+``F10`` is the build of run F10, ``WORK`` the run's own folder and ``X`` the revision, a or b.
 ``tests/trial_timing/run.sh`` takes its scratch folder from ``TMPDIR``.

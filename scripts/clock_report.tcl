@@ -196,25 +196,9 @@ foreach port {clk pclk} {
   incr figures
 }
 
-# Port registers are the flip-flops whose D pin an input port reaches and those whose output reaches
-# an output port, directly or through logic, with the case analysis of the constraints applied.
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk pclk}} {
-    lappend inputs $port
-  }
-}
-set port_registers {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
-  if {[get_property $pin is_register_clock]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
+# port registers
+source $project/scripts/port_registers.tcl
+set port_registers [port_registers]
 foreach name $clock_names {
   set pins {}
   foreach pin [dict get $by_clock $name] {

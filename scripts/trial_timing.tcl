@@ -53,23 +53,8 @@ if {$step eq "arrival"} {
   read_sdc $project/constraints/$mode.sdc
 
   # port registers as the clock report takes them
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk pclk}} {
-      lappend inputs $port
-    }
-  }
-  set port_registers {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
-    if {[get_property $pin is_register_clock]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
+  source $project/scripts/port_registers.tcl
+  set port_registers [port_registers]
 
   # The sign-off procedures give each register the midpoint of its early and late latency. In sta
   # they cannot tell a macro from a register, so the SRAMs are named to leave them out.
