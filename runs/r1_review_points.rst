@@ -3,8 +3,8 @@ R1: trial timing checks on release 1.1's views
 
 Run R1 reruns parts of the timing at the trial top on the views, trial tops
 and final databases of run F10 (release 1.1), each tool run in a folder of
-its own outside the build. Every ``sta`` session runs on one thread, four at
-a time.
+its own outside the build. Each part was run before and after its change.
+Every ``sta`` and ``openroad`` session runs on one thread, four at a time.
 
 Driver delay at the transition points
 -------------------------------------
@@ -83,6 +83,110 @@ of the trial timing is equal byte for byte:
      - PASS, 72 figures, worst +2.9 ps
      - PASS, 72 figures, worst +2.5 ps
 
+Hold behind held-open clock gates
+---------------------------------
+
+In shift, ``scan_en`` holds the SE pin of every clock gate at 1. The kit's
+ICG has three clock arcs to ``GCLK``: one without a condition, which carries
+both edges, and two falling arcs with the conditions ``ENA+(!ENA*SE)`` (open)
+and ``!ENA*!SE`` (closed). OpenSTA disables the arc without a condition
+whenever the condition of another arc holds, so a gate held open passes the
+falling edge alone, and the registers behind it take part in no check. The
+flat shift run of release 1.1 therefore timed hold between 2,156 of revision
+A's 8,902 registers (2,154 of 8,900 in B), as the arrival step counts them.
+The arcs of one gate in the flat shift run of revision A at FF
+(``install_filter/entries[0].entry_gate/icg``):
+
+.. code-block:: text
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 17.83:19.30
+     v -> v 17.59:19.22
+   CLK -> GCLK combinational
+     Disabled by constant
+     Condition: !ENA*!SE
+     v -> v 17.72:19.30
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 17.59:19.22
+
+The flat run now finds every gate pin that reads 1 and the port whose
+buffers hold it there. For timing only, it moves that port's case analysis
+to the port's other loads (``scan_en``: the SE pins of the 8,981 scan
+flip-flops), which leaves the gates' SE pins unknown and every arc of the
+gate enabled. The rising edge then takes the gate's only rising arc, and the
+late falling edge the largest delay of the three arcs. In revision B that is
+up to 0.19 ps over the open arc's at FF and 0.52 ps at SS (``ICGx1``, 39.40
+against 38.88 ps), which only a falling-edge register behind a gate sees.
+The run fails if a gate pin is still held at 1, or if any register or SRAM
+clock pin of the block lacks a clock or the arrival of its active edge.
+``make views-tests`` holds the first gate's ENA at 1 in the constraints, and
+disables its clock arc in a second case, and the session fails on each:
+
+.. code-block:: text
+
+   a gate's enable held at 1: the session fails on '1 clock gate pins held at 1 by no port's buffers', as it must
+   a gate's clock arc disabled: the session fails on 'register and SRAM clock pins in u_block without their active clock', as it must
+
+With the case analysis left on the gates, as in release 1.1, the same check
+fails in a copy of the script: ``6746 of 9001 register and SRAM clock pins in
+u_block without their active clock edge``.
+
+The trial timing of both routed tops, before and after, at FF and SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, before
+     - Revision A, after
+     - Revision B, before
+     - Revision B, after
+   * - clock pins on their active edge, flat shift
+     - 2,255 of 9,001
+     - 9,001 of 9,001
+     - 2,255 of 9,001
+     - 9,001 of 9,001
+   * - hold between the block's registers, flat shift, FF
+     - +16.2 ps
+     - +10.2 ps
+     - +16.8 ps
+     - +10.0 ps
+   * - the same, flat shift, SS
+     - +40.2 ps
+     - +21.6 ps
+     - +46.2 ps
+     - +15.0 ps
+   * - the same, flat func, FF and SS
+     - +10.2 and +21.6 ps
+     - the same
+     - +10.0 and +15.0 ps
+     - the same
+   * - models against flat timing, 72 figures
+     - PASS, worst +2.9 ps
+     - the same
+     - PASS, worst +2.5 ps
+     - the same
+
+The clock pins are the 8,899 registers and 12 SRAMs of ``core_clk`` and the
+90 registers of ``apb_clk``. The new shift figures equal the func ones and
+sign-off's hold at both corners (+10.2 and +21.6 ps in A, +10.0 and +15.0 ps
+in B), each on the func run's worst path. Every other slack file of the trial timing is equal byte for byte, every port group
+in both modes included. The flat reference of the models on the stand-in top
+(``scripts/trial_timing.sh`` with the transition points, as ``make views``
+runs it) gives every one of its 24,708 pin figures in each revision as in run
+F10, to the last digit, so the corrections that ``make views`` makes from it
+are unchanged. The views were not written again.
+
+The arrival step was left as it was. It measures the insertion delay that the
+top's clocks allow for with the block's own constraints, as sign-off's
+``mean_clock_arrival`` does, and in shift it averages over the registers
+that OpenSTA clocks with the gates held open. Moving its case analysis too
+would move every shift figure of both the model and the flat runs, and the
+shift models, which write_timing_model writes under the same case analysis,
+would then need to be written again. Neither was tried.
+
 Commands
 --------
 
@@ -94,6 +198,8 @@ Commands
      SPEF_FILE=F10/build/flow/revX/results/asap7/pombal_btb_revX/eco/6_final.spef \
      openroad -threads 1 -no_splash -exit scripts/clock_report.tcl
    TRIAL_JOBS=4 scripts/trial_timing.sh X F10/build/views/revX F10/build/trial/revX WORK/trial_timing_revX
+   PIN_FIGURES=1 CLOCK_TRANSITIONS="30 90" DATA_TRANSITIONS="20 60" TRIAL_JOBS=4 \
+     scripts/trial_timing.sh X F10/build/views/revX standin WORK/reference_revX arrival flat
 
 ``F10`` is the build of run F10, ``WORK`` the run's own folder and ``X`` the revision, a or b.
 ``tests/trial_timing/run.sh`` takes its scratch folder from ``TMPDIR``.

@@ -213,6 +213,95 @@ if {$step eq "flat" || $top_spef ne ""} {
   check_annotation
 }
 
+# held-open clock gates, flat only
+# The kit's ICG has its rising clock arc only in the arc set without a condition, which sta disables
+# while the condition of the open gate's arc (ENA or SE at 1) holds. A gate held open by case analysis
+# then passes the falling edge alone, and its registers take part in no check. For timing only, the
+# case analysis of a port whose buffers hold a gate's pin at 1 is moved to the port's other loads, so
+# the gates' pins are unknown and the arc is enabled. The rise delay is then the gate's only one, and
+# the late fall delay the largest of its arcs, up to 0.5 ps over the open arc's at SS.
+proc held_gates {} {
+  set held {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach name {ENA SE} {
+      set pin [get_pins [get_full_name $gate]/$name]
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held [get_full_name $pin]
+      }
+    }
+  }
+  return $held
+}
+
+# leaf loads of a net and of the buffers and inverters behind it, across the hierarchy
+proc tree_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -hierarchical -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical]} {
+        lappend nets [get_nets [get_full_name $pin]]
+        continue
+      }
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      } else {
+        lappend loads $pin
+      }
+    }
+  }
+  return $loads
+}
+
+if {$step eq "flat"} {
+  set held [held_gates]
+  set moved {}
+  foreach port [all_inputs] {
+    if {![llength $held]} {
+      break
+    }
+    set name [get_full_name $port]
+    set gate_pins 0
+    set others {}
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      continue
+    }
+    set loads [tree_loads $net]
+    foreach pin $loads {
+      if {[get_full_name $pin] in $held} {
+        incr gate_pins
+      } else {
+        dict lappend others [sta::pin_sim_logic_value $pin] $pin
+      }
+    }
+    if {!$gate_pins} {
+      continue
+    }
+    unset_case_analysis $port
+    dict for {constant pins} $others {
+      if {$constant ni {0 1}} {
+        fail "a load of $name held open a gate but reads $constant"
+      }
+      set_case_analysis $constant $pins
+    }
+    lappend moved "$name ($gate_pins gate pins of [llength $loads] loads)"
+  }
+  if {[llength $held]} {
+    set still [held_gates]
+    if {[llength $still]} {
+      fail "[llength $still] clock gate pins held at 1 by no port's buffers, e.g. [lrange $still 0 2]"
+    }
+    puts "held-open gates: [llength $held] gate pins at 1, case analysis moved off them from $moved"
+  }
+}
+
 set groups {
   fetch_inputs {input {req_valid req_addr* l1_busy* vic_valid vic_entry*}}
   fetch_outputs {output {req_ready vic_ready inst0_valid inst0_entry* inst1_valid inst1_entry*}}
@@ -476,6 +565,30 @@ measure constrained
 
 # hold between the block's own registers and SRAMs, flat only
 if {$step eq "flat"} {
+  # every register and SRAM of the block on its active clock edge
+  # A clock pin that no clock reaches reads an arrival of 0 once paths have been searched, so its
+  # clocks are checked as well as the arrival of its edge.
+  set clock_pins 0
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match u_block/* [get_full_name $pin]]} {
+      continue
+    }
+    incr clock_pins
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set edge [expr {[regexp {^S?DFF?(ASR)?L} $master] ? "fall" : "rise"}]
+    set edge_arrival [get_property $pin arrival_min_$edge]
+    if {![llength [get_property $pin clocks]] || ![string is double -strict $edge_arrival]
+        || abs($edge_arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    fail "[llength $unclocked] of $clock_pins register and SRAM clock pins in u_block without their active clock\
+      edge, e.g. [lrange $unclocked 0 2]"
+  }
+  puts "inside the block: $clock_pins register and SRAM clock pins, each on its active clock edge"
+
   set registers {}
   foreach cell [all_registers -cells] {
     if {[string match u_block/* [get_full_name $cell]]} {

@@ -6,7 +6,9 @@
 # fail on exactly that figure. The transition points of a session are then tried with constraints that
 # lack the drive line, with constraints that keep a driving cell on clk, with a drive resistance on clk
 # and on res_entry[9] that gives each edge exactly the point's transition, with no path from res_entry[9],
-# and with one clock transition. The finished run's own sessions must have passed every point.
+# and with one clock transition. The finished run's own sessions must have passed every point. A flat
+# shift session is then tried with a clock gate's enable held at 1 by the constraints, which no port's
+# buffers hold, and with a clock gate's clock arc disabled, which leaves its registers without a clock.
 set -euo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -26,7 +28,8 @@ fail() {
   exit 1
 }
 
-for file in slack_{model,flat}_{func,shift}_{ss,ff}.csv arrival_func_{ss,ff}.tcl libs_{SLOW,FAST}.txt top.txt; do
+for file in slack_{model,flat}_{func,shift}_{ss,ff}.csv arrival_{func,shift}_{ss,ff}.tcl libs_{SLOW,FAST}.txt top.txt \
+  trial_stitched.spef; do
   [[ -f $result/$file ]] || fail "$result/$file not found: run scripts/trial_timing.sh first"
 done
 
@@ -125,30 +128,38 @@ done
 [[ ${checked:-0} -gt 0 ]] || fail "no session log of the transition points in $result"
 echo "good inputs: every port edge of the $checked sessions without a driver delay"
 
-# transition points of a session on bad inputs
-points_run() {
-  local name=$1 sdc=$2 clock_points=$3
+# one session at FF on the finished run's top, with the transition points when they are given
+session_run() {
+  local name=$1 step=$2 mode=$3 sdc=$4 clock_points=$5
   local folder=$work/$name
   mkdir -p "$folder"
-  cp "$result"/arrival_func_ff.tcl "$folder/"
+  cp "$result/arrival_${mode}_ff.tcl" "$folder/"
   read -r netlist spef < "$result/top.txt"
   local libs
   libs=$(sed -n "s/^FAST_LIB_FILES: //p" "$result/libs_FAST.txt")
-  TRIAL_STEP=model TRIAL_MODE=func TRIAL_CORNER=ff TRIAL_VIEWS=$views TRIAL_OUT=$folder TRIAL_LIBS="$libs" \
-    TRIAL_MODEL_LATE=$views/lib/pombal_btb_func_ff_late.lib TRIAL_MODEL_EARLY=$views/lib/pombal_btb_func_ff_early.lib \
-    TRIAL_NETLIST=$netlist TRIAL_SPEF=$spef TRIAL_SDC=$sdc TRIAL_PINS=1 TRIAL_CLOCK_TRANSITIONS="$clock_points" \
-    TRIAL_DATA_TRANSITIONS="20 60" \
-    sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$folder/model.log" 2>&1
+  local points=()
+  if [[ -n $clock_points ]]; then
+    points=(TRIAL_PINS=1 TRIAL_CLOCK_TRANSITIONS="$clock_points" TRIAL_DATA_TRANSITIONS="20 60")
+  fi
+  env TRIAL_STEP="$step" TRIAL_MODE="$mode" TRIAL_CORNER=ff TRIAL_VIEWS="$views" TRIAL_OUT="$folder" TRIAL_LIBS="$libs" \
+    TRIAL_MODEL_LATE="$views/lib/pombal_btb_${mode}_ff_late.lib" TRIAL_MODEL_EARLY="$views/lib/pombal_btb_${mode}_ff_early.lib" \
+    TRIAL_NETLIST="$netlist" TRIAL_SPEF="$spef" TRIAL_STITCHED="$result/trial_stitched.spef" TRIAL_SDC="$sdc" "${points[@]}" \
+    sta -no_init -no_splash -threads 1 -exit "$project/scripts/trial_timing.tcl" > "$folder/session.log" 2>&1
 }
 
-points_session() {
-  local name=$1 sdc=$2 clock_points=$3 line=$4
-  if points_run "$name" "$sdc" "$clock_points"; then
+session_fails() {
+  local name=$1 step=$2 mode=$3 sdc=$4 clock_points=$5 line=$6
+  if session_run "$name" "$step" "$mode" "$sdc" "$clock_points"; then
     fail "$name: the sta session passed"
   fi
-  local log=$work/$name/model.log
+  local log=$work/$name/session.log
   grep -qF -- "$line" "$log" || fail "$name: the session failed, but not on '$line': $(tail -3 "$log")"
   echo "$name: the session fails on '$line', as it must"
+}
+
+# transition points of a model session on bad inputs
+points_session() {
+  session_fails "$1" model func "$2" "$3" "$4"
 }
 
 # A drive resistance sets an edge of cap times resistance and adds the same delay. A session at 1 kohm
@@ -163,7 +174,7 @@ matched_drive() {
   local side edge load
   for side in max min; do
     for edge in rise fall; do
-      load=$(grep -F "point 30ps: slew_${side}_$edge of $port is " "$work/$probe/model.log" \
+      load=$(grep -F "point 30ps: slew_${side}_$edge of $port is " "$work/$probe/session.log" \
         | sed -n 's/.* is \([0-9.]*\) ps, .*/\1/p')
       [[ -n $load ]] || fail "$name: no $side $edge transition of $port at 1 kohm"
       echo "set_drive -$edge -$side $(awk -v t="$transition" -v s="$load" 'BEGIN {printf "%.9g", t / s}') [get_ports {$port}]" \
@@ -171,8 +182,8 @@ matched_drive() {
     done
   done
   points_session "$name" "$work/matched.sdc" "30 90" "point 30ps: $port has a driver delay of"
-  if grep "slew_" "$work/$name/model.log" | grep -qF " of $port is "; then
-    fail "$name: the matched drive changed the transition of $port: $(grep "slew_" "$work/$name/model.log" | head -1)"
+  if grep "slew_" "$work/$name/session.log" | grep -qF " of $port is "; then
+    fail "$name: the matched drive changed the transition of $port: $(grep "slew_" "$work/$name/session.log" | head -1)"
   fi
 }
 
@@ -181,12 +192,25 @@ points_session "no drive line" "$work/undriven.sdc" "30 90" "does not drive ever
 { cat "$project/tests/cases/trial/func.sdc"; echo "set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]"; } \
   > "$work/clock_driven.sdc"
 points_session "driving cell kept on clk" "$work/clock_driven.sdc" "30 90" "point 30ps: slew_max_rise of clk is"
-grep -qF "point 30ps: clk has a driver delay of" "$work/driving cell kept on clk/model.log" \
+grep -qF "point 30ps: clk has a driver delay of" "$work/driving cell kept on clk/session.log" \
   || fail "driving cell kept on clk: the driver delay check did not fail"
 matched_drive "drive on clk at the point's transition" clk 30
 matched_drive "drive on res_entry[9] at the point's transition" "res_entry[9]" 20
 { cat "$project/tests/cases/trial/func.sdc"; echo "set_false_path -from [get_ports {res_entry[9]}]"; } > "$work/no_path.sdc"
 points_session "no path from res_entry[9]" "$work/no_path.sdc" "30 90" "point 30ps: no line of clk in the path from res_entry[9]"
 points_session "one clock transition" "$project/tests/cases/trial/func.sdc" "30" "two clock and two data transitions expected"
+
+# held-open clock gates of a flat shift session on bad inputs
+flat_session() {
+  session_fails "$1" flat shift "$2" "" "$3"
+}
+
+first_gate='[lindex [get_cells -hierarchical -filter "ref_name =~ ICG*"] 0]'
+{ cat "$project/tests/cases/trial/shift.sdc"
+  echo "set_case_analysis 1 [get_pins -of_objects $first_gate -filter \"lib_pin_name == ENA\"]"; } > "$work/enable_held.sdc"
+flat_session "a gate's enable held at 1" "$work/enable_held.sdc" "1 clock gate pins held at 1 by no port's buffers"
+{ cat "$project/tests/cases/trial/shift.sdc"; echo "set_disable_timing -from CLK -to GCLK $first_gate"; } \
+  > "$work/gate_disabled.sdc"
+flat_session "a gate's clock arc disabled" "$work/gate_disabled.sdc" "register and SRAM clock pins in u_block without their active clock"
 
 echo "PASS: the check failed on each bad input"

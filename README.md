@@ -253,9 +253,15 @@ trial in run F10. These are the limits of what was run and the weaknesses known:
   default, in the block's own timing too; enabled, `res_ready` falls 448.5 ps after `rst_n` at SS
   in revision A, within its 482 ps (run F9's database). The reset arcs hold only under the block's
   own `set_max_delay -ignore_clock_latency` form.
-- In shift, the flat run at the trial top times hold only between the 2,156 of 8,902 registers
-  that no clock gate holds open, so its inside-block hold figure at FF (+16.2 ps in A, +16.8 ps in
-  B) covers less than sign-off's (+10.2 and +10.0 ps).
+- In shift, `scan_en` holds every clock gate open, and OpenSTA then passes only the falling clock
+  edge through the kit's ICG, whose rising arc is the one without a condition. The flat run at the
+  trial top moves that case analysis off the gates' SE pins for timing only, so it times hold
+  between every register, +10.2 ps (A) and +10.0 ps (B) at FF and +21.6 and +15.0 ps at SS, as
+  sign-off (run R1); the gates' late falling edge then takes the largest delay of their arcs, up
+  to 0.5 ps over the open arc's at SS. The trial's arrival step, and with it the shift insertion
+  delay at the top, still counts only the 2,156 (A) and 2,154 (B) registers that OpenSTA clocks
+  with the gates held open, and write_timing_model writes the shift models under the same case
+  analysis; no port group figure of the trial changed.
 - A rebuild can part from the release at the clock-tree stage's timing repair, whose cell
   numbering the project does not set; it then gives a routed layout that differs in detail (run
   D1). `make compare-builds` shows whether a rebuild repeats the release.
