@@ -360,7 +360,7 @@ record.
      - not run
      - not run
      - not run
-     - r1_review_points.rst
+     - r1_model_checks.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.
