@@ -43,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
@@ -59,9 +59,14 @@ help:
 	@echo "make place-database [REV=a|b]          placement without its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
 	@echo "make eco [REV=a|b]                     Vt swaps and hold delay cells on the routed database, final report and GDS"
+	@echo "make refresh-tree                      the patched copy of the frozen tree (eco/refresh.patch) under build/refresh"
+	@echo "make refresh-synth                     synthesis of the patched copy with the frozen settings"
+	@echo "make eco-refresh [REV=a|b]             the ECO refresh on the eco variant's database, final report and GDS"
+	@echo "make refresh-stage [REV=a|b]           the ECO refresh alone, from the databases as they stand"
 	@echo "make check-eco-wires [REV=a|b]         wires of the nets that the hold ECO left alone, before and after it"
 	@echo "make check-eco-wires-negative          check-eco-wires on bad copies of the ECO's database, each must fail"
 	@echo "make views [REV=a|b]                   GDS, LEF, Liberty, netlist, SPEF, SDC and pins in build/views"
+	@echo "                                       (views and own checks take the ECO'd design; FINAL_VARIANT=eco the frozen one)"
 	@echo "make check-models [REV=a|b]            each timing model against the block's own timing"
 	@echo "make views-tests [REV=a|b]             the view checks on bad inputs"
 	@echo "make integration-trial [REV=a|b]       a chip-level top with the abstract, routed and checked"
@@ -187,11 +192,60 @@ check-eco-wires-negative:
 		--after $(ECO_RESULTS)/6_1_fill.odb --nets $(ECO_RESULTS)/6_0_eco_nets.txt \
 		--out build/eco_negative
 
+# The ECO `refresh` on the frozen design: eco/refresh.patch applied to a copy of the frozen tree
+# under build/refresh (RTL, bench, model and cases), the copy's synthesis with the frozen settings,
+# and the netlist edits of eco/refresh_edits.tcl carried into each revision's final database as the
+# eco variant leaves it, in a variant of its own.
+REFRESH_DIR := $(CURDIR)/build/refresh
+REFRESH_SYNTH_RESULTS := $(REFRESH_DIR)/synth/results/asap7/pombal_btb_reva/refresh
+REFRESH_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/refresh
+ORFS_REFRESH := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=refresh NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+
+refresh-tree:
+	scripts/refresh_tree.sh build/refresh
+
+# both revisions take the one synthesis of the patched RTL, as they take the frozen one
+refresh-synth: refresh-tree
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/reva.mk \
+		WORK_HOME=$(REFRESH_DIR)/synth FLOW_VARIANT=refresh NUM_CORES=$(NUM_CORES) \
+		RTL_DIR=$(REFRESH_DIR)/tree/rtl $(FLOW_ARGS) synth
+
+eco-refresh: eco refresh-synth
+	$(MAKE) --no-print-directory refresh-stage
+
+# the ECO stage alone, on the eco variant's database and the patched synthesis as they stand
+refresh-stage:
+	$(MAKE) --no-print-directory $(REFRESH_RESULTS)/6_final.gds
+
+$(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
+		flow/refresh_eco.tcl eco/refresh_edits.tcl flow/scan_procs.tcl flow/eco_route.py
+	rm -rf $(REFRESH_RESULTS)
+	mkdir -p $(REFRESH_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(REFRESH_RESULTS)/6_0_refresh_in.odb
+	cp $(ECO_RESULTS)/6_final.spef $(REFRESH_RESULTS)/6_0_refresh_in.spef
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(REFRESH_RESULTS)/6_0_refresh_in.sdc
+	cp $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/clock_period.txt \
+		$(REFRESH_RESULTS)/
+	$(ORFS_REFRESH) run RUN_SCRIPT=$(CURDIR)/flow/refresh_eco.tcl RUN_LOG_NAME_STEM=6_0_refresh \
+		REFRESH_SYNTH_NETLIST=$(REFRESH_SYNTH_RESULTS)/1_2_yosys.v
+	openroad -python -exit -no_splash scripts/check_eco_wires.py --before $(REFRESH_RESULTS)/6_0_refresh_in.odb \
+		--after $(REFRESH_RESULTS)/6_1_fill.odb --nets $(REFRESH_RESULTS)/6_0_eco_nets.txt \
+		--routed $(REFRESH_RESULTS)/6_0_eco_routed.odb --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
+	$(ORFS_REFRESH) do-6_report do-gds
+
+# The design that the hand-off views and the own checks take: release 1.2's, after the ECO
+# `refresh` (FINAL_VARIANT=eco takes release 1.1's)
+FINAL_VARIANT ?= refresh
+FINAL_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/$(FINAL_VARIANT)
+
 # hand-off views of the final database, under build/views; VIEWS_RESULTS may name another results folder
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_RESULTS ?= $(FINAL_RESULTS)
 VIEWS_DIR := $(CURDIR)/build/views/rev$(REV)
 VIEWS_WORK := $(CURDIR)/build/views/work_rev$(REV)
-ORFS_VIEWS := $(ORFS_ECO) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+ORFS_VIEWS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS) \
+	RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 VIEWS_CORNERS := slow:ss fast:ff
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -268,7 +322,7 @@ trial-timing:
 
 # gate-level simulations of a netlist or database: a pattern through every scan chain, and the
 # control outputs known after a four-state reset; the RTL's reset run goes through Yosys
-GATE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+GATE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 scan-shift:
 	scripts/scan_shift.sh $(GATE_NETLIST) build/gatesim/scan_shift_rev$(REV)
@@ -276,6 +330,7 @@ scan-shift:
 reset-sim:
 	scripts/reset_sim.sh $(GATE_NETLIST) build/gatesim/reset_sim_rev$(REV)
 	scripts/reset_sim.sh --rtl rtl build/gatesim/reset_sim_rtl
+	$(if $(filter refresh,$(FINAL_VARIANT)),scripts/reset_sim.sh --rtl build/refresh/tree/rtl build/gatesim/reset_sim_refresh_rtl)
 
 # both levels to GDS, the whole sign-off run and the project's own checks; takes hours
 signoff:
@@ -307,7 +362,7 @@ check-floorplan:
 
 # the same checks on both final databases, with the M7 reservation on the routed wires, and revision
 # B's boundary, which runs even when the first check fails
-FINAL_STAGES := REVA_STAGE=6_final REVB_STAGE=6_final STAGE_VARIANT=eco
+FINAL_STAGES := REVA_STAGE=6_final REVB_STAGE=6_final STAGE_VARIANT=$(FINAL_VARIANT)
 check-layout:
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan $(FINAL_STAGES) || status=1; \
@@ -328,8 +383,8 @@ check-boundary-negative:
 CLOCK_STAGE ?= 6_final
 CLOCK_CORNER ?=
 clock-report:
-	ODB_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS),$(FLOW_RESULTS))/$(CLOCK_STAGE).odb \
-		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(ECO_RESULTS)/6_final.spef) CLOCK_CORNER=$(CLOCK_CORNER) \
+	ODB_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(FINAL_RESULTS),$(FLOW_RESULTS))/$(CLOCK_STAGE).odb \
+		SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(FINAL_RESULTS)/6_final.spef) CLOCK_CORNER=$(CLOCK_CORNER) \
 		openroad -no_splash -exit scripts/clock_report.tcl
 
 # this build's final netlist, DEF, parasitics and GDS against another build of the same level,

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--nets", required=True, help="nets that the ECO may route again")
     parser.add_argument("--routed", help="database whose wires the touched nets must carry")
+    parser.add_argument("--removed", help="nets that the ECO took out with their cells, each absent after it")
     args = parser.parse_args()
 
     if not Path(args.nets).is_file():
@@ -49,11 +50,22 @@ def main():
     before = load(args.before)
     after = load(args.after)
 
+    removed = set()
+    if args.removed:
+        if not Path(args.removed).is_file():
+            raise SystemExit(f"FAIL missing list of removed nets {args.removed}")
+        removed = set(Path(args.removed).read_text().split())
+
     failures = []
     compared = 0
+    for name in sorted(removed):
+        if before.findNet(name) is None:
+            failures.append(f"{name}: listed as removed but not in the database before the ECO")
+        elif after.findNet(name) is not None:
+            failures.append(f"{name}: listed as removed but still in the database after the ECO")
     for net in before.getNets():
         name = net.getName()
-        if name in touched:
+        if name in touched or name in removed:
             continue
         other = after.findNet(name)
         if other is None:

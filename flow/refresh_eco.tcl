@@ -1,0 +1,464 @@
+# The ECO `refresh` on a revision's routed database as the eco variant leaves it: the netlist
+# edits of eco/refresh_edits.tcl, the new cells placed in free sites next to the cells that they
+# connect to with every other cell locked, the new registers clocked from a leaf of the tree that
+# clocks their neighbours and stitched into the nearest scan chain, hold repaired on the endpoints
+# that the edits reach, and only the touched nets routed again, in windows, as the hold ECO routes
+# its delay cells (flow/eco_route.py). Writes 6_1_fill.odb and .sdc for the final report.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_refresh_in.odb 6_0_refresh_in.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_refresh_in.spef
+}
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/flow.sdc
+source $::env(FLOW_DIR)/scan_procs.tcl
+
+proc refresh_slack {when} {
+  utl::info FLW 210 [format "refresh, %s: setup WNS %.1f ps, hold WNS %.1f ps" $when \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+refresh_slack "at the start"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+remove_fillers
+global_route -start_incremental
+
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [$inst getPlacementStatus]
+}
+set stream [open $::env(RESULTS_DIR)/6_0_refresh_start_cells.txt w]
+puts $stream [join [lsort [dict keys $old_insts]] \n]
+close $stream
+set rerouted {}
+set movable {}
+source $::env(PROJECT_DIR)/eco/refresh_edits.tcl
+
+# ---------------------------------------------------------------------------------------------
+# placement: each new cell at the mean of the cells that it connects to, over nets of at most 24
+# pins, the new cells' own places iterated; then legalization moves only the new cells
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed {}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $::refresh_new {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {![dict exists $old_insts [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} {
+          continue
+        }
+        lassign [center $neighbour] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {int($sx / $count - [$master getWidth] / 2)}] \
+        [expr {int($sy / $count - [$master getHeight] / 2)}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $::refresh_new {
+  if {![dict exists $placed [$inst getName]]} {
+    utl::error FLW 211 "refresh: [$inst getName] connects to no placed cell"
+  }
+}
+
+proc legalize_new {} {
+  global block old_insts
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+}
+legalize_new
+
+# inputs that take the copy of a high-fanout net nearest to their cell
+foreach pair $::refresh_nearest {
+  lassign $pair iterm net
+  set copy [nearest_copy $net [center [$iterm getInst]]]
+  if {$copy ne [$iterm getNet]} {
+    repin $iterm $copy
+  }
+}
+
+# ---------------------------------------------------------------------------------------------
+# clock: each new register on the leaf, among those of the module's registers, whose buffer is nearest
+set leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match control_registers/* $name] || ![dict exists $old_insts $name]
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [string match clknet_leaf_* [$clock_net getName]]} {
+    dict set leaves [$clock_net getName] $clock_net
+  }
+}
+if {[dict size $leaves] == 0} {
+  utl::error FLW 212 "refresh: no clock leaf of control_registers found"
+}
+set scan_enables {}
+foreach flop $::refresh_flops {
+  lassign [center $flop] fx fy
+  set best ""
+  set best_distance ""
+  dict for {name net} $leaves {
+    lassign [center [[driver_of $net] getInst]] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$flop findITerm CLK] connect $best
+  reroute_net $best
+  utl::info FLW 213 [format "refresh: %s on %s, %.1f um from its buffer" [$flop getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# scan: the chain link nearest to the new registers whose both ends are rising-edge flip-flops of the
+# module, opened and the new registers strung into it in nearest-neighbour order from its source, so
+# that no lock-up latch is needed; each takes the scan enable of its nearest old register
+set sx 0.0
+set sy 0.0
+foreach flop $::refresh_flops {
+  lassign [center $flop] x y
+  set sx [expr {$sx + $x}]
+  set sy [expr {$sy + $y}]
+}
+set cx [expr {$sx / [llength $::refresh_flops]}]
+set cy [expr {$sy / [llength $::refresh_flops]}]
+set link ""
+set link_distance ""
+set module_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match control_registers/* $name] || ![dict exists $old_insts $name]
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend module_flops $inst
+  set buffers {}
+  set source [scan_source [[$inst findITerm SI] getNet] buffers]
+  if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+  if {$link_distance eq "" || $distance < $link_distance} {
+    set link [list $source $inst]
+    set link_distance $distance
+  }
+}
+if {$link eq ""} {
+  utl::error FLW 214 "refresh: no scan link between rising-edge registers of control_registers"
+}
+lassign $link source sink
+set order {}
+set left $::refresh_flops
+lassign [center $source] px py
+while {[llength $left] > 0} {
+  set best_index 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $left]} {incr index} {
+    lassign [center [lindex $left $index]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_index $index
+      set best_distance $distance
+    }
+  }
+  set flop [lindex $left $best_index]
+  lappend order $flop
+  set left [lreplace $left $best_index $best_index]
+  lassign [center $flop] px py
+}
+set chain_net [[$sink findITerm SI] getNet]
+foreach flop $order {
+  [$flop findITerm SI] connect $chain_net
+  reroute_net $chain_net
+  set chain_net [[$flop findITerm QN] getNet]
+  # scan enable of the nearest old register
+  lassign [center $flop] fx fy
+  set nearest ""
+  set nearest_distance ""
+  foreach old $module_flops {
+    lassign [center $old] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $old
+      set nearest_distance $distance
+    }
+  }
+  set enable [[$nearest findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  reroute_net $enable
+}
+repin [$sink findITerm SI] $chain_net
+utl::info FLW 215 "refresh: [llength $order] registers in the scan chain between [$source getName] and [$sink getName]"
+
+# ---------------------------------------------------------------------------------------------
+# hold on the endpoints that the edits reach, with delay cells as the hold ECO places them; a net
+# that an edit changed reads as bare pin loads until the sign-off extraction
+refresh_slack "after the edits"
+# the register pins that the new cells reach through logic
+proc reached_endpoints {starts} {
+  set endpoints {}
+  set seen {}
+  set todo $starts
+  while {[llength $todo] > 0} {
+    set inst [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match DLL* $master]
+            || [string match ICG* $master] || [string match fakeram* $master]} {
+          dict set endpoints "[$load getName]/[[$iterm getMTerm] getName]" 1
+        } elseif {![dict exists $seen [$load getName]]} {
+          dict set seen [$load getName] 1
+          lappend todo $load
+        }
+      }
+    }
+  }
+  return [dict keys $endpoints]
+}
+set endpoints {}
+foreach name [reached_endpoints $::refresh_new] {
+  lappend endpoints [get_pins $name]
+}
+lappend endpoints [get_pins [$sink getName]/SI]
+set worst_setup ""
+foreach pin $endpoints {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && ($worst_setup eq "" || $slack < $worst_setup)} {
+    set worst_setup $slack
+  }
+}
+utl::info FLW 216 "refresh: [llength $endpoints] endpoints reached by the edits, worst setup slack $worst_setup ps"
+
+set delay_cell HB4xp67_ASAP7_75t_R
+set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + 90}]
+set hold_target $::env(HOLD_SLACK_MARGIN)
+set added 0
+for {set round 1} {$round <= 6} {incr round} {
+  set changed 0
+  foreach pin $endpoints {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $hold_target} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $setup_floor} {
+      utl::warn FLW 217 "refresh: [get_full_name $pin] misses hold by $hold ps with setup slack $setup ps, no delay cell"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set rerouted [[$iterm getNet] getName] 1
+    lassign [center [$iterm getInst]] x y
+    incr added
+    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $delay_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_refresh_hold_$added -net_name eco_refresh_hold_net_$added
+    incr changed
+  }
+  refresh_slack "hold round $round, $changed delay cells"
+  if {$changed == 0} {
+    break
+  }
+}
+if {$added > 0} {
+  legalize_new
+}
+
+# ---------------------------------------------------------------------------------------------
+# route: every net of a new or moved cell and every net whose pins changed, alone, in windows
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset rerouted $name
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set route_nets $::env(RESULTS_DIR)/6_0_eco_nets.txt
+set route_in $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+set route_out $::env(RESULTS_DIR)/6_0_eco_routed.odb
+set route_log $::env(LOG_DIR)/6_0_refresh_route.log
+set drc_report $::env(REPORTS_DIR)/6_0_refresh_route_drc.rpt
+set window_margin 5
+
+proc route_again {names} {
+  global block rerouted
+  global_route -start_incremental
+  foreach name $names {
+    dict set rerouted $name 1
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+for {set attempt 1} {1} {incr attempt} {
+  set stream [open $route_nets w]
+  puts $stream [join [lsort [dict keys $rerouted]] \n]
+  close $stream
+  write_db $route_in
+  file delete -force $route_out $drc_report
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    -python $::env(FLOW_DIR)/eco_route.py $route_in $route_nets $route_out $drc_report $window_margin \
+    $::env(NUM_CORES) >& $route_log}]
+  set stream [open $route_log]
+  set route_text [read $stream]
+  close $stream
+  if {!$failed && [file exists $route_out]} {
+    break
+  }
+  if {$attempt < 3 && [file exists $drc_report]} {
+    set stream [open $drc_report]
+    set report [read $stream]
+    close $stream
+    set added_nets {}
+    foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $report] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $name]
+            && [lsearch -exact $added_nets $name] < 0} {
+          lappend added_nets $name
+        }
+      }
+    }
+    if {[llength $added_nets] > 0} {
+      utl::warn FLW 218 "refresh: [llength $added_nets] held nets in routing violations are routed again: $added_nets"
+      route_again $added_nets
+      continue
+    }
+  }
+  if {$attempt < 3 && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+        && ![dict exists $rerouted [[$iterm getNet] getName]]} {
+      utl::warn FLW 219 "refresh: $pin_name has no access point, [[$iterm getNet] getName] is routed again"
+      route_again [list [[$iterm getNet] getName]]
+      continue
+    }
+  }
+  regexp {eco_route: [^\n]*} $route_text reason
+  utl::error FLW 220 "refresh: route of the changed nets failed ([expr {[info exists reason] ? $reason : "no result"}]), see $route_log"
+}
+puts [lindex [regexp -all -inline {eco_route: [^\n]*} $route_text] end]
+
+# wires of the routed nets back into the block, patches from the raw wire data in the decoder's order
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $route_out
+set routed_block [[$routed_db getChip] getBlock]
+set tech [ord::get_db_tech]
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+foreach name [lsort [dict keys $rerouted]] {
+  set source_wire [[$routed_block findNet $name] getWire]
+  set patches {}
+  for {set index 0} {$index < [$source_wire length]} {incr index} {
+    if {([$source_wire getOpcode $index] & 31) == 14} {
+      lappend patches [list [$source_wire getData $index] [$source_wire getData [expr {$index + 1}]] \
+        [$source_wire getData [expr {$index + 2}]] [$source_wire getData [expr {$index + 3}]]]
+    }
+  }
+  $encoder begin [odb::dbWire_create [$block findNet $name]]
+  $decoder begin $source_wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_POINT {
+        $encoder addPoint {*}[$decoder getPoint]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        $encoder addPoint {*}[$decoder getPoint_ext]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        $encoder addRect {*}[lindex $patches 0]
+        set patches [lrange $patches 1 end]
+      } \
+      default {
+        utl::error FLW 221 "refresh: $name: wire opcode $opcode from the router not copied"
+      }
+  }
+  $encoder end
+}
+odb::dbDatabase_destroy $routed_db
+
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_refresh_antennas.log]
+if {$antenna_nets > 0} {
+  utl::error FLW 222 "refresh: $antenna_nets nets with antenna violations, see $::env(REPORTS_DIR)/6_0_refresh_antennas.log"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+utl::info FLW 223 "refresh: [llength $::refresh_new] cells added, $added delay cells, [dict size $rerouted] nets routed again"
+
+set stream [open $::env(RESULTS_DIR)/6_0_refresh_removed_nets.txt w]
+puts $stream [join [lsort $::refresh_removed_nets] \n]
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
