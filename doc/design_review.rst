@@ -10,7 +10,8 @@ rules added cases C1 to C3. This table keeps the review's result. Every fix is
 part of the Pombal-BTB specification and the Pombal-BTB interface document.
 Bench runs are named by their ``+test=`` names. The bench has nine runs,
 ``workload``, ``cases``, ``resets``, ``apb``, ``writeback``, ``busy``,
-``parity``, ``review`` and ``filters``. The sign-off gate-level runs repeat
+``parity``, ``review`` and ``filters``; release 1.2's bench, in the ECO's
+patch, adds ``refresh``. The sign-off gate-level runs repeat
 every bench run on the synthesized and the final netlist, from random and
 all-ones starts.
 
@@ -221,3 +222,138 @@ an uncontended request installs in 7 cycles, a 48-entry region installs in 24
 cycles, the pin counts (318 north, 98 west, 103 south) fit their edges on M4
 and M5, revision B comes to about 55% utilization, and the read buses fit M5
 and the two thirds of M7 left free.
+
+Review of the change ``refresh`` (release 1.2)
+==============================================
+
+Release 1.2 lets a resolved branch refresh the first level's copy of its
+branch (the Pombal-BTB interface, section Victims and resolved branches). A
+reviewer who had no part in the change worked its cases cycle by cycle through
+the specification, the interface and the first proposal, from the frozen RTL's
+timing, before any patch was written. The first proposal cleared the filters as
+a victim does and held a resolved branch's write while any read was in flight
+or a staging bank held entries of its set. The review's findings, and what the
+change became:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The proposal's wait for staged entries of the set followed ``l1_busy``.
+       Branch X is staged in bank 0 and ``l1_busy`` holds its first-level bank
+       for 500 cycles. The resolved branch of X, and every write-back queued
+       behind it, waits as long; after 15 entries both ready outputs fall, and
+       a first level that keeps the bank busy until its victim is taken
+       deadlocks. "A bank that stays busy holds back only its own entries"
+       became false.
+     - A waiting resolved branch discards each staging bank that holds
+       entries of its quarter and has no read in flight into it, and waits
+       only for the reads of its set in flight and for the discard. The
+       discard compares the bank's stored ``pc[47:10]`` with the head's, so
+       banks of other regions of the set are kept.
+     - refresh (busy bank)
+   * - E2
+     - serious
+     - The proposal waited for every read in flight. With demand reads to
+       other sets every five cycles, a read is in flight or granted in every
+       cycle, no resolved branch is ever written, and the queue fills, where
+       release 1.1 writes four entries in every five cycles. In a 48-entry
+       region a resolved branch accepted at edge 0 waited until cycle 10 to 30
+       instead of cycle 2.
+     - A resolved branch waits only for reads of its own set ``pc[17:10]``.
+       Reads of its own set granted less than five cycles apart still hold it
+       while they continue, as demand reads in every cycle hold every
+       write-back; the interface and the specification say so.
+     - refresh (other sets)
+   * - E3
+     - serious
+     - Sentences of release 1.1 that the change makes false: the resolved
+       branch's rule in Victims and resolved branches, the second paragraph of
+       Read and write of one set, 0x038 listed as unmapped, the request
+       filter's third clearing event, the victim-only filter clear of
+       Staging and picking and of Write-back queue, and fix C1 above.
+     - Rewritten for release 1.2, each with one sentence on how release 1.1
+       differed. C1's rule for a resolved branch is replaced by the
+       refresh.
+     - apb, refresh
+   * - E4
+     - minor
+     - A request compared in the write's grant cycle is dropped when its
+       quarter's bit is set, and refreshes nothing; the first level keeps its
+       copy until its next request for the quarter. Not stated.
+     - Stated in Read and write of one set: a request compared in or before
+       the grant cycle is handled as before the write, and the order of an
+       overlapping request and write-back is free.
+     - refresh (overlap)
+   * - E5
+     - minor
+     - A pick of the branch in the write's grant cycle cannot happen under
+       the change, but the branch on the install port in that cycle is taken
+       with the older word. Not stated.
+     - Stated in Install and victim of one branch: the port's word is taken
+       and not entered into the filter, and the next request installs the
+       written word.
+     - refresh (port at the grant)
+   * - E6
+     - minor
+     - A victim and a resolved branch of one branch at one edge:
+       ``REFRESHES`` stays 0, since the victim removed the branch first,
+       except when the branch is picked again between the two writes. Not
+       stated.
+     - Stated in Victim and resolved branch of one branch.
+     - refresh (victim and resolved)
+   * - E7
+     - minor
+     - A resolved branch that is not storable installs nothing afterwards, so
+       the first level keeps its old copy. Not stated.
+     - Stated; the write still clears both filters and is counted in
+       ``REFRESHES`` when the filter held the branch.
+     - refresh (not storable)
+   * - E8
+     - minor
+     - "A write wins over an increment in the same core cycle" did not say
+       which cycle: an event of cycle t is added at the end of cycle t+1.
+     - Stated in Counter write and increment, for every counter.
+     - refresh (counter)
+   * - E9
+     - note
+     - ``install_filter_enable`` and ``request_filter_enable`` at 0: both
+       filters are still kept, so the refresh, the wait and the counter
+       stand.
+     - Stated.
+     - refresh (enables)
+   * - E10
+     - note
+     - A core reset loses a waiting resolved branch with the rest of the
+       queue; after the table clear it is granted in the second cycle after
+       its accepting edge, as before.
+     - Stated with the queue's reset rule.
+     - refresh (reset)
+   * - E11
+     - note
+     - The bench's prediction of write-back grants, the reference model and
+       the cases encode release 1.1's rule.
+     - The patch carries the bench, the model and the regenerated cases.
+     - every run
+   * - E12
+     - note
+     - The stale-copy case itself: under the change no word of the branch read
+       before its write is installed after it, except one on the port in the
+       grant cycle or picked in the discard cycle, which the write removes
+       from the filter.
+     - None needed.
+     - refresh (stale copy)
+   * - E13
+     - note
+     - The throughput figures of 7 and 24 cycles hold without write-back
+       traffic; the specification does not say whether write-backs count as
+       contention.
+     - None; the figures are measured by the ``workload`` run as before.
+     - workload

@@ -263,13 +263,39 @@ type, ``pc[9:2]``, ``pc[38:18]`` and ``tgt[31:2]``, with even parity, into way
 ``64'h0`` there and is counted in ``NOT_STORED``. Every write, storable or
 not, is counted in ``VICTIMS`` or ``RESOLVED`` by its port.
 
-At its write, a victim removes its ``pc[47:2]`` from the installed-tag filter
-and clears its quarter's bit in the request filter, so the next request for
-the quarter reads the set again and installs the branch if it was stored. A
-resolved branch clears its quarter's bit at its write only when the
-installed-tag filter does not hold its ``pc[47:2]``. An entry that is not
-storable follows the same rules as a stored one of its kind. Nothing else is
-seen at the ports.
+At its write, a write-back of either kind removes its ``pc[47:2]`` from the
+installed-tag filter and clears its quarter's bit in the request filter, so the
+next request for the quarter reads the set again and installs the word just
+written if it was stored. For a resolved branch this is a refresh: the first
+level, which may hold an older word of the branch, receives the new target and
+counter at its next request for the quarter. An entry that is not storable
+follows the same rules as a stored one.
+
+A resolved branch at the head of the queue waits for its write while a read of
+its set ``pc[17:10]`` is in flight, and while a staging bank holds entries of
+its quarter. In each cycle in which it waits, a staging bank that holds entries
+of its quarter and has no read in flight into it is discarded: its entries are
+dropped at the end of the cycle, and an entry picked in that cycle is still
+installed. The discarded entries are not counted in ``DISCARDS``, and their
+quarter's bit is cleared by the resolved branch's write. So no word of the
+branch read before its write is installed after it, except one on the install
+port in the write's grant cycle or picked in the discard cycle, which the write
+removes from the installed-tag filter. ``l1_busy`` and reads of other sets do
+not hold a resolved branch. Reads of its own set granted less than five cycles
+apart hold it for as long as they continue, as demand reads in every cycle hold
+every write-back. Victims never wait. Write-backs accepted after a waiting
+resolved branch wait with it, and a core reset loses it with the rest of the
+queue.
+
+A resolved branch's write whose branch the installed-tag filter holds in the
+write's grant cycle, the install port registers included, is counted in
+``REFRESHES``. With ``install_filter_enable`` or ``request_filter_enable`` at 0
+these rules stand, since both filters are still kept and only their drops stop.
+Nothing else is seen at the ports.
+
+Release 1.1 differed: a resolved branch cleared its quarter's bit only when the
+installed-tag filter did not hold its ``pc[47:2]``, never waited and touched
+neither the filter nor the staging buffer, and 0x038 was unmapped.
 
 APB
 ===
@@ -383,6 +409,11 @@ wrap, and any write to a counter (RW0) clears it to 0 whatever the data.
      - RW0
      - 0
      - Ways read with bad parity, one per way per set read
+   * - 0x038
+     - ``REFRESHES``
+     - RW0
+     - 0
+     - Resolved-branch writes whose branch the installed-tag filter held
    * - 0x040
      - ``ARRAY_INDEX``
      - RW
@@ -423,11 +454,16 @@ request whose read is granted after the write installs the written entry unless
 a filter drops it. When a request and a write-back of a branch in its quarter
 overlap, the order is free, and the install carries either word.
 
-If the write is granted after the read, the write clears the quarter's bit as
-stated under Victims and resolved branches, and the next request for the
-quarter reads the set again. The new hit is dropped as a duplicate while the
-installed-tag filter still holds the branch, so the first level may keep the
-older copy until the branch leaves the filter or is evicted.
+If the write is granted after the read, the write clears the quarter's bit and
+removes the branch from the installed-tag filter as stated under Victims and
+resolved branches, and the next request for the quarter reads the set again and
+installs the written entry. A request compared in or before the write's grant
+cycle is dropped if its quarter's bit is set, and the first level then keeps
+its copy until its next request for the quarter. A request whose read is
+granted before a resolved branch's write holds the write until the read has
+been staged, and its entries of the quarter are then installed or discarded
+before the write. When a request and a write-back of its quarter overlap, the
+order is free.
 
 Victim and resolved branch of one branch
 ----------------------------------------
@@ -435,7 +471,15 @@ Victim and resolved branch of one branch
 Write-backs of one branch are written in the order accepted, so the array ends
 with the entry accepted last. A victim and a resolved branch accepted at the
 same edge are written victim first, so the resolved branch's entry remains.
-Each write is counted by its own port.
+Each write is counted by its own port. The victim's write removes the branch
+from the installed-tag filter, so ``REFRESHES`` counts the resolved branch's
+write only if the branch is picked again between the two writes.
+
+A resolved branch that is not storable writes ``64'h0`` into way ``H(pc)``,
+removes the branch from the installed-tag filter, clears its quarter's bit and
+is counted in ``REFRESHES`` if the filter held the branch. Nothing of the
+branch is installed after it, so the first level keeps its copy until it evicts
+it.
 
 Install and victim of one branch
 --------------------------------
@@ -447,6 +491,11 @@ the entries held in its grant cycle, so an entry filled at the end of that
 cycle, by a pick of the branch in the same cycle, stays. The victim clears its
 quarter's bit in every case. The first level can therefore receive a branch
 once more than needed, which it must accept.
+
+A resolved branch is never picked in its write's grant cycle, since its
+quarter's staged entries have been discarded or picked by then. A branch on the
+install port in that cycle is still taken by the first level, with the older
+word, and is not entered into the installed-tag filter.
 
 A request and a victim of its quarter meet at the victim's write. A request
 compared before the write is dropped if the quarter's bit is set, and a request
@@ -486,7 +535,9 @@ Counter write and increment
 ---------------------------
 
 A write to a counter wins over an increment in the same core cycle. The counter
-is cleared, and the events of that increment are lost.
+is cleared, and the events of that increment are lost. An event of core cycle t
+is added at the end of cycle t+1, so a write that the core side performs in
+cycle t+1 loses it, and a write in cycle t does not.
 
 Configuration change and traffic
 --------------------------------

@@ -53,8 +53,11 @@ and the install picker sends the remaining entries to the first level on two
 install lanes, obeying the first level's per-bank busy signal.
 
 Victims and resolved branches enter the write-back queue, which writes one
-entry per cycle into the table in the cycles that reads leave free. An APB
-slave holds configuration, event counters and test access to the array.
+entry per cycle into the table in the cycles that reads leave free. A resolved
+branch also refreshes the first level: its write removes the branch from the
+installed-tag filter and clears its quarter's request-filter bit, so the next
+request for the quarter installs the new word. An APB slave holds
+configuration, event counters and test access to the array.
 
 
 Formats
@@ -281,12 +284,12 @@ It is cleared when any of these happens:
 
 * A demand read cancels the quarter's read in flight, or discards at least
   one of its staged entries.
-* A victim of the quarter is granted its write to the array.
-* A resolved branch of the quarter is granted its write to the array while
-  the installed-tag filter does not hold its ``pc[47:2]``.
+* A write-back of the quarter, victim or resolved branch, is granted its write
+  to the array.
 
-A write-back that cannot be stored follows the rule of its kind, although it
-writes an empty way.
+A write-back that cannot be stored follows the same rule, although it writes an
+empty way. In release 1.1 a resolved branch cleared the bit only while the
+installed-tag filter did not hold its ``pc[47:2]``.
 
 Clearing at the write's grant keeps reads and requests consistent with the
 array. A read granted before the write returns the old word, and the first
@@ -356,10 +359,24 @@ compared once with those of the set read, and the 12 hit offsets are then
 compared with the stored offsets, 624 compares of 8 bits at depth 52. Full
 46-bit compares would cost about 38,000 cells at that depth.
 
-A victim's write removes every entry equal to its ``pc[47:2]`` among those
-held in its grant cycle. This includes a port register that holds the branch,
-which is then not written into the filter. An entry picked in the victim's
-grant cycle stays.
+A write-back's write, victim or resolved branch, removes every entry equal to
+its ``pc[47:2]`` among those held in its grant cycle. This includes a port
+register that holds the branch, which is then not written into the filter. An
+entry picked in a victim's grant cycle stays.
+
+A resolved branch at the head of the write-back queue refreshes the branch
+only once no older word of it can follow: it waits for its write while a read
+of its set ``pc[17:10]`` is in flight (any of the scheduler's read stages 0 to
+3 with that set, a cancelled read included) and while a staging bank holds
+entries of its quarter. In each cycle in which it waits, each staging bank that
+holds entries of its quarter and has no read in flight into it is discarded:
+the bank is cleared at the end of the cycle as a core reset clears it, and an
+entry picked in that cycle is still installed. The discarded entries are not
+counted in ``DISCARDS``, which counts the entries that a demand read discards,
+and the resolved branch's write clears their quarter's bit. An entry picked in
+the discard cycle, or on the install port in the write's grant cycle, is
+removed from the filter by the write. Release 1.1 had neither the wait nor the
+discard.
 
 The picker orders the staged entries by bank, the bank holding the newest
 context's demand read first, otherwise the bank whose read was granted
@@ -417,7 +434,10 @@ and a write into it take effect in the order granted, with no forwarding.
 
 Demand reads outrank every write-back. While demand reads are granted in every
 cycle, the queue fills, its ready outputs fall, and the ports apply back
-pressure.
+pressure. A resolved branch at the head of the queue that waits for the reads
+of its set, as given in Staging and picking, takes no rank: it blocks neither
+the target-quarter reads below rank 4 nor APB array accesses. Reads of its own
+set granted less than five cycles apart hold it for as long as they continue.
 
 
 Write-back queue
@@ -438,8 +458,8 @@ A write-back is storable when its type is not 0 and ``tgt[47:32]`` equals
 ``H(pc)`` of set ``pc[17:10]``. A write-back that is not storable writes
 ``64'h0`` there instead and is counted as not stored, so that a stale copy of
 the branch is not installed again. Stored or not, a write-back clears the
-request-filter bit by the rule of its kind given in Request filter and
-steering, and a victim also clears the installed-tag filter.
+request-filter bit, as given in Request filter and steering, and removes its
+branch from the installed-tag filter.
 
 
 Resets
