@@ -43,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
@@ -63,6 +63,7 @@ help:
 	@echo "make refresh-synth                     synthesis of the patched copy with the frozen settings"
 	@echo "make eco-refresh [REV=a|b]             the ECO refresh on the eco variant's database, final report and GDS"
 	@echo "make refresh-stage [REV=a|b]           the ECO refresh alone, from the databases as they stand"
+	@echo "make check-eco-wires-removed [REV=a|b] the ECO-wire check's list of removed nets on bad lists"
 	@echo "make check-eco-wires [REV=a|b]         wires of the nets that the hold ECO left alone, before and after it"
 	@echo "make check-eco-wires-negative          check-eco-wires on bad copies of the ECO's database, each must fail"
 	@echo "make views [REV=a|b]                   GDS, LEF, Liberty, netlist, SPEF, SDC and pins in build/views"
@@ -233,6 +234,10 @@ $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESUL
 		--after $(REFRESH_RESULTS)/6_1_fill.odb --nets $(REFRESH_RESULTS)/6_0_eco_nets.txt \
 		--routed $(REFRESH_RESULTS)/6_0_eco_routed.odb --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
 	$(ORFS_REFRESH) do-6_report do-gds
+
+# the ECO-wire check's list of removed nets on bad lists, each must fail: make eco-refresh first
+check-eco-wires-removed:
+	tests/eco/removed.sh $(REFRESH_RESULTS) $(CURDIR)/build/eco_removed/rev$(REV)
 
 # The design that the hand-off views and the own checks take: release 1.2's, after the ECO
 # `refresh` (FINAL_VARIANT=eco takes release 1.1's)

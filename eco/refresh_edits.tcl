@@ -14,6 +14,8 @@
 #  2. hold-off: the scheduler's loads of writeback_valid take
 #        writeback_valid && (writeback_victim || (!read_inflight[0] && !read_inflight[1]
 #          && !(bank held && bank set == head set) for both staging banks));
+#     and a bank that holds entries of a resolved head's quarter, with no read in flight into it,
+#     is cleared one cycle later, through the registers discard_staged[0] and [1];
 #  3. REFRESHES: increment[10][0] <= reset_n && count_resolved && writeback_filter_hit, and the
 #     32-bit counter[10], cleared by a core reset or a write to 0x038, added to by increment[10];
 #  4. a read of 0x038 returns counter[10] and completes without an error.
@@ -328,6 +330,36 @@ if {$filter_pins == 0 || $request_pins == 0} {
 utl::info FLW 202 "refresh: $filter_pins install_filter and $request_pins request_filter pins of writeback_victim take writeback_grant"
 
 
+# names of the new registers as the synthesis of the patched RTL gives them
+set stream [open $::env(REFRESH_SYNTH_NETLIST)]
+set ::synth_text [read $stream]
+close $stream
+proc synth_register {text pattern} {
+  set names [lsort -unique [regexp -all -inline "\\\\${pattern}\\\$\[A-Za-z0-9_\]+" $text]]
+  if {[llength $names] != 1} {
+    refresh_fail "the patched synthesis has [llength $names] registers named like $pattern"
+  }
+  return [string range [lindex $names 0] 1 end]
+}
+
+
+# a new register under its name in the patched synthesis, and its QN net
+set ::refresh_flops {}
+proc add_register {rtl_name d {module control_registers}} {
+  # the database keeps a register's brackets escaped, as it reads them from the netlist
+  set name $module/[string map {[ \\[ ] \\]} [synth_register $::synth_text $rtl_name]]
+  set inst [add_cell $name $::refresh_flop [list D $d]]
+  # the output net is named without the register's brackets and Yosys suffix
+  set net_name [string map {\[ _ \] "" \$ _} [lindex [split [plain_name $name] \$] 0]]
+  set qn [odb::dbNet_create $::refresh_block "$module/eco_refresh_[file tail $net_name]_qn"]
+  [$inst findITerm QN] connect $qn
+  reroute_net $qn
+  lappend ::refresh_flops $inst
+  return $qn
+}
+
+set reset_n [top_net reset_n]
+
 # 2. hold-off and discard for a resolved branch at the head of the queue
 # AND of a list of nets, four inputs a cell; `last` joins the final cell
 proc and_cell {module name nets} {
@@ -427,7 +459,7 @@ set stage_clear {}
 for {set stage 0} {$stage < 4} {incr stage} {
   set equal {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    lappend equal [logic array_scheduler eco_refresh_stage${stage}_set_$bit XNOR2x1 \
+    lappend equal [logic array_scheduler eco_refresh_stage${stage}_set_$bit XNOR2x2 \
       [list A [head_qn $bit] B [stage_bit_qn $stage $bit]]]
   }
   set low [logic array_scheduler eco_refresh_stage${stage}_low AND4x1 [list A [lindex $equal 0] \
@@ -446,7 +478,7 @@ set staged {}
 foreach bank {0 1} {
   set equal {}
   for {set bit 0} {$bit < 38} {incr bit} {
-    lappend equal [logic staging_buffer eco_refresh_bank${bank}_quarter_$bit XNOR2x1 [list A [head_qn $bit] \
+    lappend equal [logic staging_buffer eco_refresh_bank${bank}_quarter_$bit XNOR2x2 [list A [head_qn $bit] \
       B [register_qn staging_buffer/banks\[$bank\].stored_region_quarter\[$bit\]]]]
   }
   lappend staged [and_tree staging_buffer eco_refresh_bank${bank}_staged $equal \
@@ -559,28 +591,17 @@ foreach bank {0 1} {
   if {[llength $reached] != [dict size $expected]} {
     refresh_fail "bank $bank: the keep gate reaches [llength $reached] of the [dict size $expected] registers of the bank"
   }
-  set discard [logic staging_buffer eco_refresh_discard$bank AND4x1 [list \
+  set discard [logic staging_buffer eco_refresh_discard$bank AND5x1 [list \
     A [register_qn writeback_queue/head\[81\]] B $valid C [lindex $staged $bank] \
-    D [register_qn array_scheduler/read_inflight\[$bank\]]]]
-  set kept [logic staging_buffer eco_refresh_kept$bank INVx1 [list A $discard]]
+    D [register_qn array_scheduler/read_inflight\[$bank\]] E [list nearest $reset_n]]]
+  # discard_staged[bank]'s QN is 1 while the bank is kept
+  set kept [add_register "discard_staged\\\[$bank\\\]" $discard staging_buffer]
   set reset_kept [logic staging_buffer eco_refresh_reset$bank AND2x2 [list A [$keep_pin getNet] B $kept]]
   repin $keep_pin $reset_kept
   utl::info FLW 206 "refresh: bank $bank is discarded through [[$keep_pin getInst] getName]/[[$keep_pin getMTerm] getName]"
 }
 
 # 3 and 4. REFRESHES
-# names of the new registers as the synthesis of the patched RTL gives them
-set stream [open $::env(REFRESH_SYNTH_NETLIST)]
-set ::synth_text [read $stream]
-close $stream
-proc synth_register {text pattern} {
-  set names [lsort -unique [regexp -all -inline "\\\\${pattern}\\\$\[A-Za-z0-9_\]+" $text]]
-  if {[llength $names] != 1} {
-    refresh_fail "the patched synthesis has [llength $names] registers named like $pattern"
-  }
-  return [string range [lindex $names 0] 1 end]
-}
-
 set reset_n [top_net reset_n]
 set state_bits {}
 foreach {name inst} $::refresh_registers {
@@ -655,18 +676,6 @@ set not_write [logic control_registers eco_refresh_unwritten OR2x2 [list A $not_
 
 
 # increment register: a resolved branch's write whose probe found the branch held
-set ::refresh_flops {}
-proc add_register {rtl_name d} {
-  set name control_registers/[synth_register $::synth_text $rtl_name]
-  set inst [add_cell $name $::refresh_flop [list D $d]]
-  # the output net is named without the register's brackets and Yosys suffix
-  set net_name [string map {\[ _ \] "" \$ _} [lindex [split $name \$] 0]]
-  set qn [odb::dbNet_create $::refresh_block "control_registers/eco_refresh_[file tail $net_name]_qn"]
-  [$inst findITerm QN] connect $qn
-  reroute_net $qn
-  lappend ::refresh_flops $inst
-  return $qn
-}
 set event [logic control_registers eco_refresh_event AND3x1 [list A [top_net count_resolved] \
   B [top_net writeback_filter_hit] C [list nearest $reset_n]]]
 set carry [add_register {increment\[10\]\[0\]} $event]
@@ -727,7 +736,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 for {set bit 0} {$bit < 32} {incr bit} {
   set qn [lindex $bit_qn $bit]
-  set sum_n [logic control_registers eco_refresh_sum_$bit XNOR2x1 [list A $qn B [lindex $carries $bit]]]
+  set sum_n [logic control_registers eco_refresh_sum_$bit XNOR2x2 [list A $qn B [lindex $carries $bit]]]
   set cell [add_cell control_registers/eco_refresh_next_$bit NOR2x1_ASAP7_75t_$::refresh_logic_vt \
     [list A $clear B $sum_n]]
   [$cell findITerm Y] connect [lindex $bit_d $bit]

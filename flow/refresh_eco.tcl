@@ -113,28 +113,54 @@ foreach pair $::refresh_nearest {
 }
 
 # ---------------------------------------------------------------------------------------------
-# clock: each new register on the leaf, among those of the module's registers, whose buffer is nearest
+# clock: each new register on a leaf of the tree that clocks the registers of its module from the
+# clock port, with no clock gate between, the leaf whose buffer is nearest and that has taken fewer
+# than six of the new registers
+proc flop_module {inst} {
+  return [lindex [split [$inst getName] /] 0]
+}
+proc gated_leaf {net} {
+  # the first cell above the leaf that is not a clock buffer: a clock gate, or none for the port
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+set module_flops {}
 set leaves {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match control_registers/* $name] || ![dict exists $old_insts $name]
-      || ![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![dict exists $old_insts $name] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set module [flop_module $inst]
+  dict lappend module_flops $module $inst
   set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net ne "NULL" && [string match clknet_leaf_* [$clock_net getName]]} {
-    dict set leaves [$clock_net getName] $clock_net
+  if {$clock_net ne "NULL" && ![dict exists $leaves $module [$clock_net getName]]} {
+    dict set leaves $module [$clock_net getName] [expr {[gated_leaf $clock_net] ? "" : $clock_net}]
   }
 }
-if {[dict size $leaves] == 0} {
-  utl::error FLW 212 "refresh: no clock leaf of control_registers found"
-}
-set scan_enables {}
+set leaf_taken {}
 foreach flop $::refresh_flops {
+  set module [flop_module $flop]
   lassign [center $flop] fx fy
   set best ""
   set best_distance ""
-  dict for {name net} $leaves {
+  dict for {name net} [dict get $leaves $module] {
+    if {$net eq "" || ([dict exists $leaf_taken $name] && [dict get $leaf_taken $name] >= 6)} {
+      continue
+    }
     lassign [center [[driver_of $net] getInst]] x y
     set distance [expr {abs($x - $fx) + abs($y - $fy)}]
     if {$best_distance eq "" || $distance < $best_distance} {
@@ -142,92 +168,178 @@ foreach flop $::refresh_flops {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 212 "refresh: no free leaf of the ungated tree of $module for [$flop getName]"
+  }
+  dict incr leaf_taken [$best getName]
   [$flop findITerm CLK] connect $best
   reroute_net $best
   utl::info FLW 213 [format "refresh: %s on %s, %.1f um from its buffer" [$flop getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
 
-# scan: the chain link nearest to the new registers whose both ends are rising-edge flip-flops of the
-# module, opened and the new registers strung into it in nearest-neighbour order from its source, so
-# that no lock-up latch is needed; each takes the scan enable of its nearest old register
-set sx 0.0
-set sy 0.0
+# scan: per module, the chain link nearest to the module's new registers whose both ends are
+# rising-edge flip-flops of the module, opened and the new registers strung into it in
+# nearest-neighbour order from its source, so that no lock-up latch is needed; each takes the scan
+# enable of its nearest old register
+set sinks {}
+set groups {}
 foreach flop $::refresh_flops {
-  lassign [center $flop] x y
-  set sx [expr {$sx + $x}]
-  set sy [expr {$sy + $y}]
+  dict lappend groups [flop_module $flop] $flop
 }
-set cx [expr {$sx / [llength $::refresh_flops]}]
-set cy [expr {$sy / [llength $::refresh_flops]}]
-set link ""
-set link_distance ""
-set module_flops {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match control_registers/* $name] || ![dict exists $old_insts $name]
-      || ![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+dict for {module flops} $groups {
+  set sx 0.0
+  set sy 0.0
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
-  lappend module_flops $inst
-  set buffers {}
-  set source [scan_source [[$inst findITerm SI] getNet] buffers]
-  if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]} {
-    continue
-  }
-  lassign [center $inst] x y
-  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-  if {$link_distance eq "" || $distance < $link_distance} {
-    set link [list $source $inst]
-    set link_distance $distance
-  }
-}
-if {$link eq ""} {
-  utl::error FLW 214 "refresh: no scan link between rising-edge registers of control_registers"
-}
-lassign $link source sink
-set order {}
-set left $::refresh_flops
-lassign [center $source] px py
-while {[llength $left] > 0} {
-  set best_index 0
-  set best_distance ""
-  for {set index 0} {$index < [llength $left]} {incr index} {
-    lassign [center [lindex $left $index]] x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best_index $index
-      set best_distance $distance
+  set cx [expr {$sx / [llength $flops]}]
+  set cy [expr {$sy / [llength $flops]}]
+  set link ""
+  set link_distance ""
+  foreach inst [dict get $module_flops $module] {
+    set buffers {}
+    set source [scan_source [[$inst findITerm SI] getNet] buffers]
+    if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$link_distance eq "" || $distance < $link_distance} {
+      set link [list $source $inst]
+      set link_distance $distance
     }
   }
-  set flop [lindex $left $best_index]
-  lappend order $flop
-  set left [lreplace $left $best_index $best_index]
-  lassign [center $flop] px py
+  if {$link eq ""} {
+    utl::error FLW 214 "refresh: no scan link between rising-edge registers of $module"
+  }
+  lassign $link source sink
+  set order {}
+  set left $flops
+  lassign [center $source] px py
+  while {[llength $left] > 0} {
+    set best_index 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      lassign [center [lindex $left $index]] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_index $index
+        set best_distance $distance
+      }
+    }
+    set flop [lindex $left $best_index]
+    lappend order $flop
+    set left [lreplace $left $best_index $best_index]
+    lassign [center $flop] px py
+  }
+  set chain_net [[$sink findITerm SI] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $chain_net
+    reroute_net $chain_net
+    set chain_net [[$flop findITerm QN] getNet]
+    lassign [center $flop] fx fy
+    set nearest ""
+    set nearest_distance ""
+    foreach old [dict get $module_flops $module] {
+      lassign [center $old] x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $old
+        set nearest_distance $distance
+      }
+    }
+    set enable [[$nearest findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
+    reroute_net $enable
+  }
+  repin [$sink findITerm SI] $chain_net
+  lappend sinks $sink
+  utl::info FLW 215 "refresh: [llength $order] registers of $module in the scan chain between [$source getName] and [$sink getName]"
 }
-set chain_net [[$sink findITerm SI] getNet]
-foreach flop $order {
-  [$flop findITerm SI] connect $chain_net
-  reroute_net $chain_net
-  set chain_net [[$flop findITerm QN] getNet]
-  # scan enable of the nearest old register
-  lassign [center $flop] fx fy
-  set nearest ""
-  set nearest_distance ""
-  foreach old $module_flops {
-    lassign [center $old] x y
-    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $old
-      set nearest_distance $distance
+
+# ---------------------------------------------------------------------------------------------
+# slew: a net that a new cell drives to more than eight loads gets a buffer for each group of at
+# most eight, and an old register's output that the edits gave two or more new loads gets a buffer
+# for them, so that the old paths from it keep their load
+set buffer_count 0
+proc buffer_loads {pins cell} {
+  global dbu buffer_count
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $pins {
+    lassign [center [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  incr buffer_count
+  set names {}
+  foreach iterm $pins {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -load_pins $names -buffer_cell $cell \
+    -location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]] \
+    -buffer_name eco_refresh_buffer_$buffer_count -net_name eco_refresh_buffer_net_$buffer_count
+  foreach iterm $pins {
+    reroute_net [$iterm getNet]
+  }
+}
+set new_names {}
+foreach inst $::refresh_new {
+  dict set new_names [$inst getName] 1
+}
+foreach inst $::refresh_new {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  set enable [[$nearest findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
-  reroute_net $enable
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  # groups of at most eight along the longer side of the loads' spread
+  set keyed {}
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap item $keyed {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $keyed {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+  set count [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $count - 1) / $count}]
+  for {set index 0} {$index < [llength $sorted]} {incr index $size} {
+    buffer_loads [lrange $sorted $index [expr {$index + $size - 1}]] BUFx4f_ASAP7_75t_$::refresh_logic_vt
+  }
 }
-repin [$sink findITerm SI] $chain_net
-utl::info FLW 215 "refresh: [llength $order] registers in the scan chain between [$source getName] and [$sink getName]"
+foreach {name inst} $::refresh_registers {
+  if {[dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] >= 2} {
+    buffer_loads $loads BUFx2_ASAP7_75t_$::refresh_logic_vt
+  }
+}
+utl::info FLW 224 "refresh: $buffer_count buffers on the new loads"
+legalize_new
 
 # ---------------------------------------------------------------------------------------------
 # hold on the endpoints that the edits reach, with delay cells as the hold ECO places them; a net
@@ -267,7 +379,9 @@ set endpoints {}
 foreach name [reached_endpoints $::refresh_new] {
   lappend endpoints [get_pins $name]
 }
-lappend endpoints [get_pins [$sink getName]/SI]
+foreach sink $sinks {
+  lappend endpoints [get_pins [$sink getName]/SI]
+}
 set worst_setup ""
 foreach pin $endpoints {
   set slack [get_property $pin slack_max]
@@ -309,6 +423,37 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 if {$added > 0} {
   legalize_new
+}
+
+# ---------------------------------------------------------------------------------------------
+# A new cell's pins on M2 and above (the scan flip-flop's D, SE and SI) can fall under another
+# net's wire: that net is routed again as well.
+set stream [open $::env(RESULTS_DIR)/6_0_refresh_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
+write_db $::env(RESULTS_DIR)/6_0_refresh_placed.odb
+set conflicts [exec openroad -python -exit -no_splash -no_init $::env(PROJECT_DIR)/eco/refresh_pin_conflicts.py \
+  $::env(RESULTS_DIR)/6_0_refresh_placed.odb $::env(RESULTS_DIR)/6_0_refresh_new_cells.txt 2>@1]
+set conflicted 0
+foreach line [split $conflicts \n] {
+  if {[regexp {^conflict (\S+)$} $line -> name]} {
+    dict set rerouted $name 1
+    incr conflicted
+  } elseif {[regexp {^conflicts: } $line]} {
+    puts $line
+  }
+}
+if {![regexp {conflicts: } $conflicts]} {
+  utl::error FLW 225 "refresh: the pin-conflict search gave no result: [string range $conflicts 0 400]"
+}
+utl::info FLW 226 "refresh: $conflicted nets under the new cells' upper pins are routed again"
+if {[info exists ::env(REFRESH_STOP_BEFORE_ROUTE)]} {
+  utl::info FLW 227 "refresh: stopped before the route, as REFRESH_STOP_BEFORE_ROUTE asks"
+  exit
 }
 
 # ---------------------------------------------------------------------------------------------

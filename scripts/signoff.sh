@@ -82,6 +82,7 @@ gate_checks() {
   step scan_shift_$rev make scan-shift REV=$rev
   step reset_sim_$rev scripts/reset_sim.sh $(results $rev)/6_final.v build/gatesim/reset_sim_rev$rev
   step clock_report_$rev make clock-report REV=$rev
+  step eco_removed_$rev make check-eco-wires-removed REV=$rev
 }
 
 # the hold ECO and the ECO `refresh`, then the whole sign-off runs beside the views, the trial and the
@@ -99,7 +100,7 @@ finish_level() {
     step_after eco_$rev signoff_$rev signoff_level $rev &
   fi
   if [ "$(cat "$out/refresh_$rev.status")" != pass ]; then
-    for name in signoff_refresh views views_tests trial trial_timing trial_tests scan_shift reset_sim clock_report; do
+    for name in signoff_refresh views views_tests trial trial_timing trial_tests scan_shift reset_sim clock_report eco_removed; do
       echo "FAIL ${name}_$rev (not run: refresh_$rev failed)"
       echo fail > "$out/${name}_$rev.status"
     done
