@@ -361,6 +361,26 @@ record.
      - not run
      - not run
      - r1_model_checks.rst
+   * - E2
+     - revision A
+     - ECO refresh on F10's database, SIGNOFF FAIL (22 passed)
+     - -195.4
+     - -22.2
+     - +9.0 ps
+     - not run
+     - 1 (M2.S.6), 15 LVS shorts
+     - 9,047.1 routed
+     - e1_refresh_eco.rst
+   * - E2
+     - revision B
+     - ECO refresh on F10's database, SIGNOFF FAIL (23 passed)
+     - -216.1
+     - -34.7
+     - +5.4 ps
+     - not run
+     - 0, 25 LVS shorts
+     - 9,040.4 routed
+     - e1_refresh_eco.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -16,7 +16,9 @@ of input and output registers, and the north band and east column hold the logic
 
 ## Targets and results
 
-Both levels are **signed off**. Release 1.1 is run F10 (below): the whole `make signoff` of commit
+Both levels are **signed off** as release 1.1. Release 1.2, the ECO `refresh` on the frozen
+design (below), is built and partly signed off on release 1.1's databases (runs E1 and E2); its
+release run has not been made. Release 1.1 is run F10 (below): the whole `make signoff` of commit
 15ec8d1 gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and
 every own check and the chip-level trial passed on both levels; signoff/pending is empty. Its
 layouts are those of run F9 (release 1.0), and so are its sign-off figures, which the table gives.
@@ -51,6 +53,62 @@ at filter depth 52 (run F9).
 
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
+
+## Release 1.2 in preparation: the ECO `refresh`
+
+Release 1.2 changes the block late, as an ECO on the frozen, routed design of both revisions. A
+resolved branch now refreshes the first level's copy of its branch: at its write it removes the
+branch from the installed-tag filter and clears its quarter's request-filter bit, as a victim does,
+so the next request for the quarter installs the new word; a resolved branch at the head of the
+queue waits for the reads of its set in flight and discards the staging banks that hold entries of
+its quarter, so that no older word of the branch follows the write; and `REFRESHES` at 0x038 counts
+the resolved writes that found their branch held in the filter (the Pombal-BTB interface, section
+Victims and resolved branches; the specification, sections Request filter and steering and Staging
+and picking). A review of the change, worked cycle by cycle before the patch, found two errors in
+the first proposal (a wait that followed `l1_busy`, and one that any read held), which the change
+as built fixes (`doc/design_review.rst`, findings E1 to E13).
+
+rtl/, tb/, model/ and tests/cases/ stay as frozen at commit 68be697, and `make` still builds release
+1.1's database from them. The change is one patch, `eco/refresh.patch`, which `make refresh-tree`
+applies to a copy of the frozen tree under `build/refresh/tree` (RTL, bench, model and regenerated
+cases); `build/refresh/design.json` names that copy. The patched bench adds the run `refresh`, whose
+directed tests cover each case of the review, and fails on the frozen RTL with
+`BENCH FAIL: 145 failed checks and 0 port checker violations, first: APB read of 038 completed with pslverr`
+(its first behavioural miss: the stale-copy case, `installs differ from the expected 1, 1 missing`).
+
+`make eco-refresh REV=a|b` synthesizes the patched copy with the frozen settings (`make
+refresh-synth`, one netlist for both revisions) and carries the change into the eco variant's final
+database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
+
+- the edits are written out gate by gate in `eco/refresh_edits.tcl`, every object found by the
+  name of its RTL register or top-level net, and each finding checked (the one-hot ACCESS state by
+  the value of `response_error`'s next-state cone, the staging bank's keep gate by the registers
+  that it reaches, each read stage's register by its D input); the equivalence of the ECO'd netlist
+  with the patched synthesis, in the sign-off command's `equiv` check, is what proves them;
+- the new cells stand in free sites beside the cells that they connect to, every start cell
+  locked; the new registers take the leaf of the module's register tree nearest to them and are
+  strung into the nearest scan link between two rising-edge registers of the module, so no lock-up
+  latch is needed;
+- hold is checked on every endpoint that the edits reach, delay cells go where it misses, and only
+  the touched nets are routed again, in windows, as the hold ECO routes its delay cells; the
+  ECO-wire check holds every other net's wires unchanged.
+
+`signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
+levels with the level's locked limits, the patched copy's RTL, bench and synthesis, a `[frozen]`
+table against the eco variant's database (ports, pins, pin order, outline and placement kept, the
+M8, V8 and M9 supply layers unchanged, the two request-filter cells that the change no longer needs
+listed with their reason) and goals of no start cell moved, at most 600 cells added, 60 removed
+and 1,200 nets rerouted.
+
+Runs E1 and E2 (`runs/e1_refresh_eco.rst`) carried the ECO into run F10's databases of both
+revisions. In run E2 the ECO added 442 cells in A and 450 in B (392 of the edits, 35 of them
+registers, 49 buffers, and 1 and 9 hold delay cells), removed 2, moved and resized none, and routed
+724 and 737 nets again, within every goal of the `[frozen]` table; the ECO stage took 32 and 35
+minutes on 7 threads each. The ECO configurations' sign-off is not passed: SIGNOFF FAIL with 22
+(A) and 23 (B) checks passed, the misses listed in signoff/pending and in the Open list below.
+Setup at SS went from +17.0 to -195.4 ps (A) and from +21.8 to -216.1 ps (B); hold stayed
+positive at every corner (+9.0 and +5.4 ps at FF). The own checks, the views and the chip-level
+trial passed on both ECO'd levels.
 
 ## Release 1.1
 
@@ -159,9 +217,12 @@ one line a step and ends with `ci: N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, with the ECO on the routed database and the
-views, runs the whole `signoff run`
-of each level, and then the project's own checks on the final databases and netlists. It runs
+rebuilds both levels from the checkout to GDS, with the hold ECO on the routed database, carries
+the ECO `refresh` into each level (`make eco-refresh`), runs the whole `signoff run` of both ECO
+configurations, writes the views of the ECO'd design, routes the chip-level trial on them, and runs
+the project's own checks on the final databases and netlists; with `SIGNOFF_FROZEN=1` it also runs
+the whole sign-off of the frozen configurations. The figures below are those of release 1.1's
+`make signoff` (runs F9 and F10); release 1.2's has not been run. It runs
 outside CI. Both levels run side by side on half the cores each. In run F9, on 14 threads,
 synthesis took 2.5 min; floorplan, placement, the tree stage and global route 30 min (A) and 27 min
 (B); detailed route 1 h 19 min (A) and 1 h 10 min (B) on 7 threads each; the ECO and the whole
@@ -201,6 +262,7 @@ project has short checks of its own. Each was seen to fail on a bad input
 | chip-level trial: the abstract routed in a generated top with zero violations, every pin joined, nothing inside the outline but the buses in the stripes and the supply, no new marker of the kit's deck on the merged GDS | `make integration-trial REV=a`; bad inputs `make trial-tests REV=a` |
 | the trial top timed with the late and early models against flat timing, every port group's worst setup and hold within 3 ps, in both modes at SS and FF | `make trial-timing REV=a` |
 | the ECO's delay-cell route: every untouched net's wires unchanged, the touched nets carrying their own route | `make check-eco-wires REV=a` (in `make eco`); bad inputs `make check-eco-wires-negative` |
+| the ECO `refresh`'s route: the same check, with the nets that it took out with their cells listed and absent after it | in `make eco-refresh`; bad lists `make check-eco-wires-removed REV=a` |
 
 Each level is flat, one netlist in each outline. Flat timing across the hierarchy that a chip
 builds on the block is the trial's: `make trial-timing` times the block's netlist and parasitics
@@ -223,8 +285,31 @@ inside the routed trial top against the models.
 
 ## Open
 
-Nothing of the specification is open: both levels pass sign-off, the own checks and the chip-level
-trial in run F10. These are the limits of what was run and the weaknesses known:
+Release 1.1 is signed off: both levels pass sign-off, the own checks and the chip-level trial in
+run F10. Release 1.2 is open:
+
+- The ECO configurations fail sign-off in run E2 (signoff/pending): setup -195.4 ps (A) and
+  -216.1 ps (B) through the staging banks' region registers that the quarter compare loads; 15 and
+  25 LVS shorts, and routing markers, at the new scan flip-flops' M2 pins; slew over 320 ps on 1
+  and 62 pins; and `equiv` leaves 10 registers of the unchanged `tag_compare` undecided, since the
+  patched synthesis maps that module differently from the frozen one.
+- The release run of release 1.2, one `make signoff` of one commit from an empty build folder
+  followed by `signoff run signoff/pombal_btb_revX_refresh.toml --release`, has not been made;
+  runs E1 and E2 ran the ECO on run F10's build.
+- `scripts/signoff.sh`'s new steps (the patched synthesis, the ECO stage, the ECO configurations'
+  sign-off and the ECO'd design's views) ran one by one in runs E1 and E2, not as one `make signoff`.
+- The route of the ECO stage repeats itself from pass 0 when its first attempt leaves violations
+  against a held net (once in each level in run E2), which doubles its time.
+- `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
+  lines), since the frozen flow's script stays unchanged so that make rebuilds release 1.1's
+  database as stated in Rebuilds.
+- The patched bench's prediction of write-back grants follows the demand reads that it predicts,
+  not the target-quarter reads, and its directed tests keep resolved branches out of quarters that
+  steering reads meanwhile; a counter wrap is checked by the reference model only; the hold for a
+  read of another region of the same set, a cancelled read's hold and a discard skipped for a read
+  in flight into the bank are not exercised.
+
+These are the limits of what was run and the weaknesses known of release 1.1:
 
 - The kit ships `fakeram_256x64` without layout and with one typical Liberty view. The SRAMs are
   empty cells in the GDS (the view's GDS check waives their layout by name), LVS and DRC take them
