@@ -43,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage refresh-equiv-netlist check-synth-equiv check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
@@ -64,6 +64,8 @@ help:
 	@echo "make eco-refresh [REV=a|b]             the ECO refresh on the eco variant's database, final report and GDS"
 	@echo "make refresh-stage [REV=a|b]           the ECO refresh alone, from the databases as they stand"
 	@echo "make check-eco-wires-removed [REV=a|b] the ECO-wire check's list of removed nets on bad lists"
+	@echo "make check-synth-equiv                 the equivalence netlist's generator on good and bad inputs"
+	@echo "make refresh-equiv-netlist [REV=a|b]   the netlist that the ECO configuration's equiv check compares with"
 	@echo "make check-eco-wires [REV=a|b]         wires of the nets that the hold ECO left alone, before and after it"
 	@echo "make check-eco-wires-negative          check-eco-wires on bad copies of the ECO's database, each must fail"
 	@echo "make views [REV=a|b]                   GDS, LEF, Liberty, netlist, SPEF, SDC and pins in build/views"
@@ -220,7 +222,7 @@ refresh-stage:
 	$(MAKE) --no-print-directory $(REFRESH_RESULTS)/6_final.gds
 
 $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
-		flow/refresh_eco.tcl eco/refresh_edits.tcl flow/scan_procs.tcl flow/eco_route.py
+		flow/refresh_eco.tcl eco/refresh_edits.tcl eco/refresh_pin_conflicts.py flow/scan_procs.tcl flow/eco_route.py
 	rm -rf $(REFRESH_RESULTS)
 	mkdir -p $(REFRESH_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(REFRESH_RESULTS)/6_0_refresh_in.odb
@@ -234,6 +236,17 @@ $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESUL
 		--after $(REFRESH_RESULTS)/6_1_fill.odb --nets $(REFRESH_RESULTS)/6_0_eco_nets.txt \
 		--routed $(REFRESH_RESULTS)/6_0_eco_routed.odb --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
 	$(ORFS_REFRESH) do-6_report do-gds
+	$(MAKE) --no-print-directory refresh-equiv-netlist
+
+# the netlist that the ECO configuration's equiv check takes as files.synth: the patched synthesis
+# with the modules of unchanged RTL files as the frozen synthesis maps them
+refresh-equiv-netlist:
+	python3 scripts/refresh_synth_equiv.py $(FLOW_RESULTS)/1_2_yosys.v $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
+		rtl $(REFRESH_DIR)/tree/rtl $(REFRESH_RESULTS)/1_2_yosys_equiv.v
+
+# the equivalence netlist's generator on small good and bad inputs written at test time
+check-synth-equiv:
+	tests/eco/synth_equiv.sh build/eco_synth_equiv
 
 # the ECO-wire check's list of removed nets on bad lists, each must fail: make eco-refresh first
 check-eco-wires-removed:

@@ -273,15 +273,19 @@ follows the same rules as a stored one.
 
 A resolved branch at the head of the queue waits for its write while a read of
 its set ``pc[17:10]`` is in flight, and while a staging bank holds entries of
-its quarter. In each cycle in which it waits, a staging bank that holds entries
-of its quarter and has no read in flight into it is discarded: its entries are
-dropped at the end of the cycle, and an entry picked in that cycle is still
-installed. The discarded entries are not counted in ``DISCARDS``, and their
-quarter's bit is cleared by the resolved branch's write. So no word of the
-branch read before its write is installed after it, except one on the install
-port in the write's grant cycle or picked in the discard cycle, which the write
+its quarter. The wait reads the quarter compare registered at the previous
+edge: while a staging bank holds entries of any quarter, a resolved branch is
+written no earlier than its second cycle at the head, and not in the cycle
+after that bank was written. In each cycle in which it waits, a staging bank
+that holds entries of its quarter and has no read in flight into it is
+discarded: its entries are dropped at the end of the next cycle, the discard
+cycle, and an entry picked in the discard cycle is still installed. The
+discarded entries are not counted in ``DISCARDS``, and their quarter's bit is
+cleared by the resolved branch's write. So no word of the branch read before
+its write is installed after it, except one on the install port in the write's
+grant cycle or picked in the discard cycle, which the write
 removes from the installed-tag filter. ``l1_busy`` and reads of other sets do
-not hold a resolved branch. Reads of its own set granted less than five cycles
+not hold a resolved branch beyond those cycles. Reads of its own set granted less than five cycles
 apart hold it for as long as they continue, as demand reads in every cycle hold
 every write-back. Victims never wait. Write-backs accepted after a waiting
 resolved branch wait with it, and a core reset loses it with the rest of the

@@ -368,10 +368,17 @@ A resolved branch at the head of the write-back queue refreshes the branch
 only once no older word of it can follow: it waits for its write while a read
 of its set ``pc[17:10]`` is in flight (any of the scheduler's read stages 0 to
 3 with that set, a cancelled read included) and while a staging bank holds
-entries of its quarter. In each cycle in which it waits, each staging bank that
-holds entries of its quarter and has no read in flight into it is discarded:
-the bank is cleared at the end of the cycle as a core reset clears it, and an
-entry picked in that cycle is still installed. The discarded entries are not
+entries of its quarter. The wait reads the bank's quarter compare as registered
+at the previous edge, so that the scheduler's grant starts from flip-flops: a
+bank that holds entries counts as holding the quarter while its region and
+quarter matched the head's at that edge, and also in the cycle after its clock
+ran (a staging write, a discard or a reset) or after the head was loaded. While
+a bank holds entries of any quarter, a resolved branch is so written no earlier
+than its second cycle at the head. In each cycle in which it waits, each
+staging bank that holds entries of its quarter and has no read in flight into
+it is discarded through a register: the bank is cleared at the end of the next
+cycle, the discard cycle, as a core reset clears it, and an entry picked in the
+discard cycle is still installed. The discarded entries are not
 counted in ``DISCARDS``, which counts the entries that a demand read discards,
 and the resolved branch's write clears their quarter's bit. An entry picked in
 the discard cycle, or on the install port in the write's grant cycle, is

@@ -12,10 +12,14 @@
 #     victim does: the two filters' loads of writeback_victim take writeback_grant instead, which
 #     turns `grant && victim` into `grant` and `grant && (victim || !hit)` into `grant`;
 #  2. hold-off: the scheduler's loads of writeback_valid take
-#        writeback_valid && (writeback_victim || (!read_inflight[0] && !read_inflight[1]
-#          && !(bank held && bank set == head set) for both staging banks));
-#     and a bank that holds entries of a resolved head's quarter, with no read in flight into it,
-#     is cleared one cycle later, through the registers discard_staged[0] and [1];
+#        writeback_valid && (writeback_victim || (no read of the head's set in flight
+#          && for both staging banks !(!bank_empty && (match_registered || bank_clocked
+#          || head_loaded))));
+#     with the registers match_registered[0], [1] (the bank's pc[47:10] equal to the head's, at
+#     the last edge), bank_clocked[0], [1] (the bank's clock gate enabled at the last edge) and
+#     head_loaded (the head's clock gate enabled at the last edge); and a bank that holds entries
+#     of a resolved head's quarter, with no read in flight into it, is cleared one cycle later,
+#     through the registers discard_staged[0] and [1];
 #  3. REFRESHES: increment[10][0] <= reset_n && count_resolved && writeback_filter_hit, and the
 #     32-bit counter[10], cleared by a core reset or a write to 0x038, added to by increment[10];
 #  4. a read of 0x038 returns counter[10] and completes without an error.
@@ -362,8 +366,10 @@ set reset_n [top_net reset_n]
 
 # 2. hold-off and discard for a resolved branch at the head of the queue
 # AND of a list of nets, four inputs a cell; `last` joins the final cell
-proc and_cell {module name nets} {
-  set cell [lindex {"" "" AND2x2 AND3x1 AND4x1} [llength $nets]]
+# (a cell above the first level drives a wire between groups, so it takes the stronger size)
+proc and_cell {module name nets {strong 0}} {
+  set sizes [expr {$strong ? {"" "" AND2x4 AND3x2 AND4x2} : {"" "" AND2x2 AND3x1 AND4x1}}]
+  set cell [lindex $sizes [llength $nets]]
   set pins {}
   foreach pin {A B C D} net $nets {
     if {$net ne ""} {
@@ -383,7 +389,7 @@ proc and_tree {module name nets {last ""}} {
       if {[llength $group] == 1} {
         lappend next [lindex $group 0]
       } else {
-        lappend next [and_cell $module ${name}_${level}_[expr {$index / 4}] $group]
+        lappend next [and_cell $module ${name}_${level}_[expr {$index / 4}] $group [expr {$level > 0}]]
       }
     }
     set nets $next
@@ -392,7 +398,7 @@ proc and_tree {module name nets {last ""}} {
   if {$extra} {
     lappend nets $last
   }
-  return [and_cell $module $name $nets]
+  return [and_cell $module $name $nets [expr {$level > 0}]]
 }
 
 # the head's pc[47:10] is head[79:42]
@@ -473,24 +479,57 @@ for {set stage 0} {$stage < 4} {incr stage} {
 set no_read [logic array_scheduler eco_refresh_no_read AND4x1 [list A [lindex $stage_clear 0] \
   B [lindex $stage_clear 1] C [lindex $stage_clear 2] D [lindex $stage_clear 3]]]
 
-# a staging bank holds entries of the head's quarter: not empty, and its pc[47:10] equal
-set staged {}
+# a staging bank holds entries of the head's quarter: its pc[47:10] equal to the head's. The
+# compare, with reset_n, feeds the discard below and the register match_registered[bank], which a
+# reset clears; the scheduler's wait reads the registers, so that its grant starts from flip-flops:
+#   staged[bank] = !bank_empty && (match_registered || bank_clocked || head_loaded)
+# where bank_clocked[bank] takes the bank clock gate's enable and head_loaded the head clock gate's
+# (head_load || !reset_n), each at the last edge.
+proc gate_enable {name} {
+  if {![dict exists $::refresh_gates $name]} {
+    refresh_fail "no clock gate $name"
+  }
+  set net [[[dict get $::refresh_gates $name] findITerm ENA] getNet]
+  if {$net eq "NULL"} {
+    refresh_fail "clock gate $name has no enable net"
+  }
+  return $net
+}
+set head_loaded [add_register head_loaded [gate_enable writeback_queue/head_gate/icg] writeback_queue]
+set matches {}
+set unstaged {}
 foreach bank {0 1} {
-  set equal {}
+  # the bits in the order of their bank registers along the row that they stand in, so that each
+  # first-level AND takes four neighbours (run E3: the bit order spread each over 60 um)
+  set bits {}
   for {set bit 0} {$bit < 38} {incr bit} {
+    set box [[register staging_buffer/banks\[$bank\].stored_region_quarter\[$bit\]] getBBox]
+    lappend bits [list $bit [$box xMin] [$box yMin]]
+  }
+  set equal {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $bits]] {
+    set bit [lindex $item 0]
     lappend equal [logic staging_buffer eco_refresh_bank${bank}_quarter_$bit XNOR2x2 [list A [head_qn $bit] \
       B [register_qn staging_buffer/banks\[$bank\].stored_region_quarter\[$bit\]]]]
   }
-  lappend staged [and_tree staging_buffer eco_refresh_bank${bank}_staged $equal \
-    [register_qn staging_buffer/bank_empty\[$bank\]]]
+  set match [and_tree staging_buffer eco_refresh_bank${bank}_match $equal [list nearest $reset_n]]
+  lappend matches $match
+  set match_qn [add_register "match_registered\\\[$bank\\\]" $match staging_buffer]
+  set clocked_qn [add_register "bank_clocked\\\[$bank\\\]" \
+    [gate_enable "staging_buffer/banks\[$bank\].bank_gate/icg"] staging_buffer]
+  # held = match_registered || bank_clocked || head_loaded, unstaged = bank_empty || !held
+  set held [logic staging_buffer eco_refresh_bank${bank}_held NAND3x1 [list A $match_qn B $clocked_qn \
+    C $head_loaded]]
+  lappend unstaged [logic staging_buffer eco_refresh_bank${bank}_unstaged NAND2x1 [list \
+    A [register_qn staging_buffer/bank_empty\[$bank\]] B $held]]
 }
 
 # the scheduler sees a resolved head only when no read of its set is in flight and no bank holds
 # entries of its quarter
 set victim [top_net writeback_victim]
 set valid [top_net writeback_valid]
-set unstaged [logic array_scheduler eco_refresh_unstaged NOR2x1 [list A [lindex $staged 0] B [lindex $staged 1]]]
-set quiet [logic array_scheduler eco_refresh_quiet AND2x2 [list A $no_read B $unstaged]]
+set quiet [logic array_scheduler eco_refresh_quiet AND3x1 [list A $no_read B [lindex $unstaged 0] \
+  C [lindex $unstaged 1]]]
 set ready [logic array_scheduler eco_refresh_ready OA21x2 [list A1 $victim A2 $quiet B $valid]]
 set scheduler_pins [move_loads $valid array_scheduler [list fixed_net $ready]]
 if {$scheduler_pins == 0} {
@@ -581,6 +620,7 @@ foreach bank {0 1} {
     dict set expected "staging_buffer/bank_entry\[$index\]" 1
   }
   dict set expected "staging_buffer/bank_empty\[$bank\]" 1
+  dict set expected "staging_buffer/bank_clocked\[$bank\]" 1
   dict set expected $gate_name 1
   set reached [lsort -unique [fanout_registers [$keep_pin getInst]]]
   foreach name $reached {
@@ -591,9 +631,10 @@ foreach bank {0 1} {
   if {[llength $reached] != [dict size $expected]} {
     refresh_fail "bank $bank: the keep gate reaches [llength $reached] of the [dict size $expected] registers of the bank"
   }
-  set discard [logic staging_buffer eco_refresh_discard$bank AND5x1 [list \
-    A [register_qn writeback_queue/head\[81\]] B $valid C [lindex $staged $bank] \
-    D [register_qn array_scheduler/read_inflight\[$bank\]] E [list nearest $reset_n]]]
+  # the match carries reset_n, and the bank's empty flag joins here
+  set discard [logic staging_buffer eco_refresh_discard$bank AND5x2 [list \
+    A [register_qn writeback_queue/head\[81\]] B $valid C [lindex $matches $bank] \
+    D [register_qn array_scheduler/read_inflight\[$bank\]] E [register_qn staging_buffer/bank_empty\[$bank\]]]]
   # discard_staged[bank]'s QN is 1 while the bank is kept
   set kept [add_register "discard_staged\\\[$bank\\\]" $discard staging_buffer]
   set reset_kept [logic staging_buffer eco_refresh_reset$bank AND2x2 [list A [$keep_pin getNet] B $kept]]

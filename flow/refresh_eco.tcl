@@ -184,6 +184,7 @@ foreach flop $::refresh_flops {
 # enable of its nearest old register
 set sinks {}
 set groups {}
+set new_enables {}
 foreach flop $::refresh_flops {
   dict lappend groups [flop_module $flop] $flop
 }
@@ -254,6 +255,7 @@ dict for {module flops} $groups {
     set enable [[$nearest findITerm SE] getNet]
     [$flop findITerm SE] connect $enable
     reroute_net $enable
+    dict lappend new_enables [$enable getName] [$flop findITerm SE]
   }
   repin [$sink findITerm SI] $chain_net
   lappend sinks $sink
@@ -265,7 +267,7 @@ dict for {module flops} $groups {
 # most eight, and an old register's output that the edits gave two or more new loads gets a buffer
 # for them, so that the old paths from it keep their load
 set buffer_count 0
-proc buffer_loads {pins cell} {
+proc buffer_loads {pins cell {at ""}} {
   global dbu buffer_count
   set sx 0.0
   set sy 0.0
@@ -273,6 +275,10 @@ proc buffer_loads {pins cell} {
     lassign [center [$iterm getInst]] x y
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
+  }
+  if {$at ne ""} {
+    set sx [expr {[lindex $at 0] * [llength $pins]}]
+    set sy [expr {[lindex $at 1] * [llength $pins]}]
   }
   incr buffer_count
   set names {}
@@ -284,6 +290,27 @@ proc buffer_loads {pins cell} {
     -buffer_name eco_refresh_buffer_$buffer_count -net_name eco_refresh_buffer_net_$buffer_count
   foreach iterm $pins {
     reroute_net [$iterm getNet]
+  }
+}
+# loads in groups of at most eight along the longer side of their spread, one buffer a group
+# (with `always`, a buffer also for a single group)
+proc buffer_groups {loads cell {always 0}} {
+  if {[llength $loads] <= 8 && !$always} {
+    return
+  }
+  set keyed {}
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap item $keyed {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $keyed {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+  set count [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $count - 1) / $count}]
+  for {set index 0} {$index < [llength $sorted]} {incr index $size} {
+    buffer_loads [lrange $sorted $index [expr {$index + $size - 1}]] $cell
   }
 }
 set new_names {}
@@ -301,41 +328,72 @@ foreach inst $::refresh_new {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  # groups of at most eight along the longer side of the loads' spread
-  set keyed {}
-  foreach iterm $loads {
-    lassign [center [$iterm getInst]] x y
-    lappend keyed [list $x $y $iterm]
-  }
-  set xs [lsort -integer [lmap item $keyed {lindex $item 0}]]
-  set ys [lsort -integer [lmap item $keyed {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
-  set count [expr {([llength $sorted] + 7) / 8}]
-  set size [expr {([llength $sorted] + $count - 1) / $count}]
-  for {set index 0} {$index < [llength $sorted]} {incr index $size} {
-    buffer_loads [lrange $sorted $index [expr {$index + $size - 1}]] BUFx4f_ASAP7_75t_$::refresh_logic_vt
+  if {[llength $loads] > 8} {
+    buffer_groups $loads BUFx4f_ASAP7_75t_$::refresh_logic_vt
   }
 }
-foreach {name inst} $::refresh_registers {
-  if {[dict exists $new_names [$inst getName]]} {
-    continue
+# the new registers' scan enables: each enable net that took new registers drives them through
+# buffers of at most eight, since the net's own buffer was sized for its old loads (run E2: 445 ps
+# of slew on the SE of revision B's new counter flip-flops)
+dict for {name pins} $new_enables {
+  if {[llength $pins] >= 2} {
+    buffer_groups $pins BUFx2_ASAP7_75t_$::refresh_logic_vt 1
   }
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-      lappend loads $iterm
+}
+# A net that an old cell drives and that new cells load (clock, scan-in and scan-enable pins aside)
+# gives those loads buffers of their own, so that the old paths keep their load and wire: the loads
+# of each module, two or more, one buffer among them (more than eight, buffers of eight); a single
+# load that is a new register's input, or whose driver's old paths are critical, one buffer beside
+# the driver (run E3: -65 ps on an old path from a stage register that one new compare loaded,
+# -20 ps into a clock gate's enable that a new register loaded). Run E4 put every buffer beside its
+# driver and every compare's XNOR beside its register: the head's bits then drove the far banks
+# through one buffer (372 ps of slew, -61 ps on the set compare) and revision B's staging buffer
+# did not route.
+# old paths through a driver with less setup slack than this (ps, the old nets' extracted
+# parasitics, the new loads as pins) count as critical
+set single_load_slack 100
+set driven_loads {}
+foreach inst $::refresh_new {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+        || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
     }
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $new_names [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend driven_loads [$net getName] $iterm
   }
-  if {[llength $loads] >= 2} {
-    buffer_loads $loads BUFx2_ASAP7_75t_$::refresh_logic_vt
+}
+dict for {name loads} $driven_loads {
+  set driver [driver_of [[lindex $loads 0] getNet]]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set old_slack [get_property $driver_pin slack_max]
+    if {[string match SDF* [[[$load getInst] getMaster] getName]]
+        || ($old_slack ne "" && $old_slack < $single_load_slack)} {
+      buffer_loads $loads BUFx2_ASAP7_75t_$::refresh_logic_vt [center [$driver getInst]]
+    }
+    continue
+  }
+  set by_module {}
+  foreach iterm $loads {
+    dict lappend by_module [lindex [split [[$iterm getInst] getName] /] 0] $iterm
+  }
+  dict for {module group} $by_module {
+    if {[llength $group] > 8} {
+      buffer_groups $group BUFx4f_ASAP7_75t_$::refresh_logic_vt
+    } elseif {[llength $group] >= 4} {
+      buffer_loads $group BUFx4f_ASAP7_75t_$::refresh_logic_vt
+    } elseif {[llength $group] >= 2} {
+      buffer_loads $group BUFx2_ASAP7_75t_$::refresh_logic_vt
+    }
   }
 }
 utl::info FLW 224 "refresh: $buffer_count buffers on the new loads"
@@ -375,12 +433,23 @@ proc reached_endpoints {starts} {
   }
   return [dict keys $endpoints]
 }
-set endpoints {}
+# with the new registers' own inputs, whose D can come straight from old logic (run E3: -20 ps of
+# hold at revision A's bank_clocked and head_loaded, which take a clock gate's enable)
+set endpoint_names {}
 foreach name [reached_endpoints $::refresh_new] {
-  lappend endpoints [get_pins $name]
+  dict set endpoint_names $name 1
 }
 foreach sink $sinks {
-  lappend endpoints [get_pins [$sink getName]/SI]
+  dict set endpoint_names [$sink getName]/SI 1
+}
+foreach flop $::refresh_flops {
+  foreach pin {D SI SE} {
+    dict set endpoint_names [$flop getName]/$pin 1
+  }
+}
+set endpoints {}
+foreach name [dict keys $endpoint_names] {
+  lappend endpoints [get_pins $name]
 }
 set worst_setup ""
 foreach pin $endpoints {
@@ -514,7 +583,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed && [file exists $route_out]} {
     break
   }
-  if {$attempt < 3 && [file exists $drc_report]} {
+  if {$attempt < 6 && [file exists $drc_report]} {
     set stream [open $drc_report]
     set report [read $stream]
     close $stream
@@ -533,8 +602,14 @@ for {set attempt 1} {1} {incr attempt} {
       route_again $added_nets
       continue
     }
+    # violations between routed nets alone: the same windows give the same result, so the router
+    # gets wider ones (run E3, revision B: 27 violations among routed nets in the staging buffer
+    # after two rounds of held nets)
+    incr window_margin 5
+    utl::warn FLW 228 "refresh: routing violations among the routed nets, the windows grow to a margin of $window_margin um"
+    continue
   }
-  if {$attempt < 3 && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
+  if {$attempt < 6 && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
     set iterm [$block findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
         && ![dict exists $rerouted [[$iterm getNet] getName]]} {

@@ -139,6 +139,7 @@ step reset_sim_rtl reset_sim_rtl &
 step signoff_function_a signoff_function_a &
 step signoff_function_b signoff_function_b &
 step signoff_refresh_a signoff_refresh_a &
+step synth_equiv_tests tests/eco/synth_equiv.sh build/eco_synth_equiv &
 step synth_a synth_a
 
 {

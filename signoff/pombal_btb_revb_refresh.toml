@@ -6,12 +6,14 @@ include = ["signoff/pombal_btb_revb.limits.toml", "signoff/pombal_btb_common.tom
 design = "build/refresh/design.json"
 
 [vars]
-results = "build/refresh/synth/results/asap7/pombal_btb_reva/refresh"
 start = "build/flow/revb/results/asap7/pombal_btb_revb/eco"
 final = "build/flow/revb/results/asap7/pombal_btb_revb/refresh"
 
 [files]
-synth = "$results/1_2_yosys.v"
+# the patched synthesis with the modules of unchanged RTL files as the frozen synthesis maps them
+# (make refresh-equiv-netlist): the ECO leaves those modules' cells as they stand, and against the
+# patched run's own mapping of them 10 of tag_compare's registers stayed undecided (runs E1, E2)
+synth = "$final/1_2_yosys_equiv.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
