@@ -381,6 +381,46 @@ record.
      - 0, 25 LVS shorts
      - 9,040.4 routed
      - e1_refresh_eco.rst
+   * - E3
+     - revision A
+     - ECO refresh, registered wait, SIGNOFF FAIL (22 passed)
+     - -65.0
+     - -0.2
+     - +8.4 ps
+     - not run
+     - 0, 0 LVS shorts
+     - 9,051.2 routed
+     - e3_refresh_eco.rst
+   * - E4
+     - revision A
+     - ECO refresh, buffers beside drivers, SIGNOFF FAIL (22 passed)
+     - -61.5
+     - -0.8
+     - +8.4 ps
+     - not run
+     - 2 (M4.S.2), 0 LVS shorts
+     - 9,055.6 routed
+     - e3_refresh_eco.rst
+   * - E5
+     - revision A
+     - ECO refresh, SIGNOFF FAIL (22 passed; slack and routing open)
+     - -9.0
+     - -0.009
+     - +7.5 ps
+     - not run
+     - 0, 0 LVS shorts
+     - 9,053.7 routed
+     - e3_refresh_eco.rst
+   * - E3 to E5
+     - revision B
+     - ECO refresh, route not finished (E3: 27 violations, E4: 56, E5 stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - e3_refresh_eco.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -17,10 +17,11 @@ of input and output registers, and the north band and east column hold the logic
 ## Targets and results
 
 Both levels are **signed off** as release 1.1. Release 1.2, the ECO `refresh` on the frozen
-design (below), is built and partly signed off on release 1.1's databases (runs E1 and E2); its
+design (below), is built and partly signed off on release 1.1's databases (runs E1 to E5); its
 release run has not been made. Release 1.1 is run F10 (below): the whole `make signoff` of commit
 15ec8d1 gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and
-every own check and the chip-level trial passed on both levels; signoff/pending is empty. Its
+every own check and the chip-level trial passed on both levels; signoff/pending holds only rows
+of the ECO configurations of release 1.2. Its
 layouts are those of run F9 (release 1.0), and so are its sign-off figures, which the table gives.
 Records: `runs/f10_release.rst`, with every sign-off item in `runs/f10_signoff_reva.txt` and
 `runs/f10_signoff_revb.txt`, and `runs/f9_release.rst`.
@@ -61,7 +62,9 @@ resolved branch now refreshes the first level's copy of its branch: at its write
 branch from the installed-tag filter and clears its quarter's request-filter bit, as a victim does,
 so the next request for the quarter installs the new word; a resolved branch at the head of the
 queue waits for the reads of its set in flight and discards the staging banks that hold entries of
-its quarter, so that no older word of the branch follows the write; and `REFRESHES` at 0x038 counts
+its quarter, so that no older word of the branch follows the write (the wait reads that compare as
+registered at the previous edge, and one cycle longer after the bank or the head changed, so that
+the scheduler's grant starts from flip-flops); and `REFRESHES` at 0x038 counts
 the resolved writes that found their branch held in the filter (the Pombal-BTB interface, section
 Victims and resolved branches; the specification, sections Request filter and steering and Staging
 and picking). A review of the change, worked cycle by cycle before the patch, found two errors in
@@ -73,8 +76,9 @@ rtl/, tb/, model/ and tests/cases/ stay as frozen at commit 68be697, and `make` 
 applies to a copy of the frozen tree under `build/refresh/tree` (RTL, bench, model and regenerated
 cases); `build/refresh/design.json` names that copy. The patched bench adds the run `refresh`, whose
 directed tests cover each case of the review, and fails on the frozen RTL with
-`BENCH FAIL: 145 failed checks and 0 port checker violations, first: APB read of 038 completed with pslverr`
-(its first behavioural miss: the stale-copy case, `installs differ from the expected 1, 1 missing`).
+`BENCH FAIL: 212 failed checks and 0 port checker violations, first: APB read of 038 completed with pslverr`
+(its first behavioural miss: the stale-copy case, `installs differ from the expected 1, 1 missing`;
+`runs/e3_refresh_eco.rst`).
 
 `make eco-refresh REV=a|b` synthesizes the patched copy with the frozen settings (`make
 refresh-synth`, one netlist for both revisions) and carries the change into the eco variant's final
@@ -84,14 +88,23 @@ database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
   name of its RTL register or top-level net, and each finding checked (the one-hot ACCESS state by
   the value of `response_error`'s next-state cone, the staging bank's keep gate by the registers
   that it reaches, each read stage's register by its D input); the equivalence of the ECO'd netlist
-  with the patched synthesis, in the sign-off command's `equiv` check, is what proves them;
+  with the patched synthesis, in the sign-off command's `equiv` check, is what proves them. That
+  check's `files.synth` is the patched synthesis with the modules of unchanged RTL files as the
+  frozen synthesis maps them (`make refresh-equiv-netlist`, `scripts/refresh_synth_equiv.py`,
+  tested on bad inputs by `make check-synth-equiv`): the ECO leaves those cells as they stand, and
+  against the patched run's other mapping of `tag_compare` 10 registers stayed undecided (runs E1
+  and E2); the `rtl` check compares the ECO'd netlist with the patched RTL itself;
 - the new cells stand in free sites beside the cells that they connect to, every start cell
   locked; the new registers take the leaf of the module's register tree nearest to them and are
   strung into the nearest scan link between two rising-edge registers of the module, so no lock-up
   latch is needed;
-- hold is checked on every endpoint that the edits reach, delay cells go where it misses, and only
-  the touched nets are routed again, in windows, as the hold ECO routes its delay cells; the
-  ECO-wire check holds every other net's wires unchanged.
+- new loads on old nets take buffers of their own, so that the old paths keep their load; the new
+  registers' scan enables take buffers of eight;
+- hold is checked on every endpoint that the edits reach and on the new registers' inputs, delay
+  cells go where it misses, and only the touched nets are routed again, in windows, as the hold ECO
+  routes its delay cells, with every net whose wire lies on or beside a new cell's shape above M1
+  (the scan flip-flop's M2 pins and obstructions); the ECO-wire check holds every other net's wires
+  unchanged.
 
 `signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
 levels with the level's locked limits, the patched copy's RTL, bench and synthesis, a `[frozen]`
@@ -109,6 +122,16 @@ minutes on 7 threads each. The ECO configurations' sign-off is not passed: SIGNO
 Setup at SS went from +17.0 to -195.4 ps (A) and from +21.8 to -216.1 ps (B); hold stayed
 positive at every corner (+9.0 and +5.4 ps at FF). The own checks, the views and the chip-level
 trial passed on both ECO'd levels.
+
+Runs E3 to E5 (`runs/e3_refresh_eco.rst`) carried the registered wait and the script fixes into the
+same databases. In run E5 revision A's ECO added 492 cells (400 of the edits, 40 of them
+registers, 88 buffers, 4 delay cells), removed 2, moved and resized none, and routed 859 nets again,
+within every goal, in 48 minutes on 7 threads. Its sign-off (SIGNOFF FAIL, 22 checks passed) leaves
+two items open: setup at SS -9.0 ps on one endpoint (the reset into a staging bank's clock-gate
+enable, from +17.0 ps before the ECO), and 4 M3 end-of-line markers beside one new gate;
+`equiv`, `lvs`, `drc` and `electrical` pass, and hold is +7.5 ps at FF (+10.2 before). Revision
+B's ECO stage did not finish its route in runs E3 to E5 (27 and 56 violations left in the staging
+buffer in E3 and E4; E5 was stopped in its third attempt), so its last sign-off is run E2's.
 
 ## Release 1.1
 
@@ -263,6 +286,7 @@ project has short checks of its own. Each was seen to fail on a bad input
 | the trial top timed with the late and early models against flat timing, every port group's worst setup and hold within 3 ps, in both modes at SS and FF | `make trial-timing REV=a` |
 | the ECO's delay-cell route: every untouched net's wires unchanged, the touched nets carrying their own route | `make check-eco-wires REV=a` (in `make eco`); bad inputs `make check-eco-wires-negative` |
 | the ECO `refresh`'s route: the same check, with the nets that it took out with their cells listed and absent after it | in `make eco-refresh`; bad lists `make check-eco-wires-removed REV=a` |
+| the ECO configurations' equivalence netlist (`scripts/refresh_synth_equiv.py`): a module of an unchanged RTL file taken from the frozen synthesis, a changed one kept; unchanged ports, a module missing from the frozen netlist and one that no RTL file defines each stop it | `make check-synth-equiv` (in CI) |
 
 Each level is flat, one netlist in each outline. Flat timing across the hierarchy that a chip
 builds on the block is the trial's: `make trial-timing` times the block's netlist and parasitics
@@ -288,18 +312,22 @@ inside the routed trial top against the models.
 Release 1.1 is signed off: both levels pass sign-off, the own checks and the chip-level trial in
 run F10. Release 1.2 is open:
 
-- The ECO configurations fail sign-off in run E2 (signoff/pending): setup -195.4 ps (A) and
-  -216.1 ps (B) through the staging banks' region registers that the quarter compare loads; 15 and
-  25 LVS shorts, and routing markers, at the new scan flip-flops' M2 pins; slew over 320 ps on 1
-  and 62 pins; and `equiv` leaves 10 registers of the unchanged `tag_compare` undecided, since the
-  patched synthesis maps that module differently from the frozen one.
+- The ECO configurations do not pass sign-off (signoff/pending). Revision A, run E5: setup -9.0 ps
+  on one endpoint, the reset through a staging bank's keep gate into its clock-gate enable, and 4
+  M3 end-of-line markers beside `eco_refresh_bank0_match_0_4`. Revision B: the ECO stage's window
+  route leaves violations among the routed nets in the staging buffer (runs E3 and E4) and had
+  not finished in run E5; its figures in signoff/pending are run E2's.
+- The bench's prediction of a discard takes effect one cycle before the RTL's; the directed case
+  for a resolved branch new at the head sets its prediction for a pick in the discard cycle itself.
 - The release run of release 1.2, one `make signoff` of one commit from an empty build folder
   followed by `signoff run signoff/pombal_btb_revX_refresh.toml --release`, has not been made;
   runs E1 and E2 ran the ECO on run F10's build.
 - `scripts/signoff.sh`'s new steps (the patched synthesis, the ECO stage, the ECO configurations'
-  sign-off and the ECO'd design's views) ran one by one in runs E1 and E2, not as one `make signoff`.
-- The route of the ECO stage repeats itself from pass 0 when its first attempt leaves violations
-  against a held net (once in each level in run E2), which doubles its time.
+  sign-off and the ECO'd design's views) ran one by one in runs E1 to E5, not as one `make signoff`;
+  the views, the trial and the own checks on the ECO'd design were last run on run E2's layout,
+  and `make check-layout` has not been run on an ECO'd database.
+- The route of the ECO stage repeats itself from pass 0 when an attempt leaves violations against a
+  held net (in every level and run from E2 to E5), each attempt 15 to 20 minutes.
 - `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
   lines), since the frozen flow's script stays unchanged so that make rebuilds release 1.1's
   database as stated in Rebuilds.
