@@ -152,8 +152,8 @@ The flow's own timing inside the ECO stage printed a setup WNS of -1,634 ps afte
 (it reads the new nets without parasitics); that figure was not looked into, and sign-off's is the
 one above.
 
-Revision B's ECO stage of run E5 was in its third route attempt (94 violations among the windows
-at its last pass read) when the session's runs were stopped; it has no result. Revision B's last
+Revision B's ECO stage of run E5 was in its fourth route attempt, after three rounds of held nets
+in violations (36, 17 and 11 nets), when it was stopped; it has no result. Revision B's last
 sign-off of the ECO is run E2's.
 
 Picture of revision A after run E5, the cells that the ECO added highlighted:

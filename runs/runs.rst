@@ -413,7 +413,7 @@ record.
      - e3_refresh_eco.rst
    * - E3 to E5
      - revision B
-     - ECO refresh, route not finished (E3: 27 violations, E4: 56, E5 stopped)
+     - ECO refresh, route not finished (E3: 27 violations, E4: 56, E5 stopped in its fourth attempt)
      - not run
      - not run
      - not run

@@ -131,7 +131,7 @@ two items open: setup at SS -9.0 ps on one endpoint (the reset into a staging ba
 enable, from +17.0 ps before the ECO), and 4 M3 end-of-line markers beside one new gate;
 `equiv`, `lvs`, `drc` and `electrical` pass, and hold is +7.5 ps at FF (+10.2 before). Revision
 B's ECO stage did not finish its route in runs E3 to E5 (27 and 56 violations left in the staging
-buffer in E3 and E4; E5 was stopped in its third attempt), so its last sign-off is run E2's.
+buffer in E3 and E4; E5 was stopped in its fourth attempt), so its last sign-off is run E2's.
 
 ## Release 1.1
 
