@@ -222,7 +222,8 @@ refresh-stage:
 	$(MAKE) --no-print-directory $(REFRESH_RESULTS)/6_final.gds
 
 $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
-		flow/refresh_eco.tcl eco/refresh_edits.tcl eco/refresh_pin_conflicts.py flow/scan_procs.tcl flow/eco_route.py
+		flow/refresh_eco.tcl eco/refresh_edits.tcl eco/refresh_pin_conflicts.py flow/scan_procs.tcl flow/eco_route.py \
+		flow/refresh_route.py flow/route_check.py
 	rm -rf $(REFRESH_RESULTS)
 	mkdir -p $(REFRESH_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(REFRESH_RESULTS)/6_0_refresh_in.odb
@@ -234,7 +235,7 @@ $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESUL
 		REFRESH_SYNTH_NETLIST=$(REFRESH_SYNTH_RESULTS)/1_2_yosys.v
 	openroad -python -exit -no_splash scripts/check_eco_wires.py --before $(REFRESH_RESULTS)/6_0_refresh_in.odb \
 		--after $(REFRESH_RESULTS)/6_1_fill.odb --nets $(REFRESH_RESULTS)/6_0_eco_nets.txt \
-		--routed $(REFRESH_RESULTS)/6_0_eco_routed.odb --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
+		--routed-list $(REFRESH_RESULTS)/6_0_eco_routed_list.txt --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
 	$(ORFS_REFRESH) do-6_report do-gds
 	$(MAKE) --no-print-directory refresh-equiv-netlist
 

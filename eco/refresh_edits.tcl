@@ -540,8 +540,8 @@ utl::info FLW 203 "refresh: $scheduler_pins array_scheduler pins of writeback_va
 # Discard: each bank that holds entries of a resolved head's quarter, with no read in flight into
 # it, is cleared as at a reset. The bank's state outside a staging write is kept by one gate whose
 # input is a copy of reset_n (its output enables the bank's clock gate when low and clears the
-# bank's entries, request-filter entry and empty flag as a reset does); that input takes
-# reset_n && !discard.
+# bank's entries, request-filter entry and empty flag as a reset does); the gate takes
+# !discard_staged as a third input beside reset_n.
 set reset_tree {}
 foreach net [repeater_tree [top_net reset_n]] {
   dict set reset_tree [$net getName] 1
@@ -637,9 +637,34 @@ foreach bank {0 1} {
     D [register_qn array_scheduler/read_inflight\[$bank\]] E [register_qn staging_buffer/bank_empty\[$bank\]]]]
   # discard_staged[bank]'s QN is 1 while the bank is kept
   set kept [add_register "discard_staged\\\[$bank\\\]" $discard staging_buffer]
-  set reset_kept [logic staging_buffer eco_refresh_reset$bank AND2x2 [list A [$keep_pin getNet] B $kept]]
-  repin $keep_pin $reset_kept
-  utl::info FLW 206 "refresh: bank $bank is discarded through [[$keep_pin getInst] getName]/[[$keep_pin getMTerm] getName]"
+  # The keep gate (A1 | A2) & B, with the reset on B, becomes (A1 | A2) & B & C with the kept QN on
+  # C, a new gate in the old one's stead, so that the discard takes no stage of its own on the
+  # reset's path into the bank's clock-gate enable (run E5: an AND2 ahead of B left -9.0 ps there).
+  set keep [$keep_pin getInst]
+  set keep_name [$keep getName]
+  set keep_master [[$keep getMaster] getName]
+  if {[[$keep_pin getMTerm] getName] ne "B" || ![regexp {^OA21x2_ASAP7_75t_(R|L|SL)$} $keep_master -> keep_vt]} {
+    refresh_fail "bank $bank: the keep gate $keep_name is $keep_master with the reset on [[$keep_pin getMTerm] getName], not OA21x2 with it on B"
+  }
+  set keep_inputs {}
+  foreach pin {A1 A2 B} {
+    set net [[$keep findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      refresh_fail "bank $bank: the keep gate $keep_name has nothing on $pin"
+    }
+    lappend keep_inputs $pin $net
+  }
+  set keep_output [[$keep findITerm Y] getNet]
+  lappend ::refresh_removed [plain_name $keep_name]
+  foreach {pin net} $keep_inputs {
+    reroute_net $net
+  }
+  reroute_net $keep_output
+  odb::dbInst_destroy $keep
+  set new_keep [add_cell staging_buffer/eco_refresh_keep$bank OA211x2_ASAP7_75t_$keep_vt \
+    [list {*}$keep_inputs C $kept]]
+  [$new_keep findITerm Y] connect $keep_output
+  utl::info FLW 206 "refresh: bank $bank is discarded through [plain_name $keep_name] ($keep_master), replaced by [$new_keep getName] (OA211x2_ASAP7_75t_$keep_vt)"
 }
 
 # 3 and 4. REFRESHES

@@ -3,7 +3,7 @@
 # connect to with every other cell locked, the new registers clocked from a leaf of the tree that
 # clocks their neighbours and stitched into the nearest scan chain, hold repaired on the endpoints
 # that the edits reach, and only the touched nets routed again, in windows, as the hold ECO routes
-# its delay cells (flow/eco_route.py). Writes 6_1_fill.odb and .sdc for the final report.
+# its delay cells (flow/refresh_route.py on flow/eco_route.py's windows). Writes 6_1_fill.odb and .sdc for the final report.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_refresh_in.odb 6_0_refresh_in.sdc
 set_propagated_clock [all_clocks]
@@ -493,6 +493,8 @@ for {set round 1} {$round <= 6} {incr round} {
 if {$added > 0} {
   legalize_new
 }
+# the worst setup path as the session times it here (new nets as bare pin loads), for the log
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 
 # ---------------------------------------------------------------------------------------------
 # A new cell's pins on M2 and above (the scan flip-flop's D, SE and SI) can fall under another
@@ -550,12 +552,15 @@ foreach name [dict keys $rerouted] {
 global_route -end_incremental
 
 set route_nets $::env(RESULTS_DIR)/6_0_eco_nets.txt
+set pending_nets $::env(RESULTS_DIR)/6_0_eco_pending_nets.txt
 set route_in $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
 set route_out $::env(RESULTS_DIR)/6_0_eco_routed.odb
-set route_log $::env(LOG_DIR)/6_0_refresh_route.log
+set check_in $::env(RESULTS_DIR)/6_0_eco_check.odb
 set drc_report $::env(REPORTS_DIR)/6_0_refresh_route_drc.rpt
+set check_report $::env(REPORTS_DIR)/6_0_refresh_check_drc.rpt
 set window_margin 5
 
+# nets whose wires go again, ahead of the next attempt
 proc route_again {names} {
   global block rerouted
   global_route -start_incremental
@@ -568,104 +573,212 @@ proc route_again {names} {
   }
   global_route -end_incremental
 }
+
+# wires of routed nets back into the block, patches from the raw wire data in the decoder's order
+proc copy_wires {routed_file names} {
+  global block
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $routed_file
+  set routed_block [[$routed_db getChip] getBlock]
+  set tech [ord::get_db_tech]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  foreach name [lsort $names] {
+    set source_net [$routed_block findNet $name]
+    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+      utl::error FLW 229 "refresh: $name has no wire in $routed_file"
+    }
+    set source_wire [$source_net getWire]
+    set patches {}
+    for {set index 0} {$index < [$source_wire length]} {incr index} {
+      if {([$source_wire getOpcode $index] & 31) == 14} {
+        lappend patches [list [$source_wire getData $index] [$source_wire getData [expr {$index + 1}]] \
+          [$source_wire getData [expr {$index + 2}]] [$source_wire getData [expr {$index + 3}]]]
+      }
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $encoder begin [odb::dbWire_create $net]
+    $decoder begin $source_wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $opcode \
+        $odb::dbWireDecoder_PATH {
+          $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        } \
+        $odb::dbWireDecoder_POINT {
+          $encoder addPoint {*}[$decoder getPoint]
+        } \
+        $odb::dbWireDecoder_POINT_EXT {
+          $encoder addPoint {*}[$decoder getPoint_ext]
+        } \
+        $odb::dbWireDecoder_TECH_VIA {
+          $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+        } \
+        $odb::dbWireDecoder_RECT {
+          $encoder addRect {*}[lindex $patches 0]
+          set patches [lrange $patches 1 end]
+        } \
+        default {
+          utl::error FLW 221 "refresh: $name: wire opcode $opcode from the router not copied"
+        }
+    }
+    $encoder end
+  }
+  odb::dbDatabase_destroy $routed_db
+}
+
+# the signal nets that a router's report names in its markers, each marker's list of nets apart
+proc marker_nets {report_file} {
+  global block
+  set stream [open $report_file]
+  set report [read $stream]
+  close $stream
+  set markers {}
+  foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $report] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $name
+      }
+    }
+    lappend markers [lsort -unique $nets]
+  }
+  return $markers
+}
+
+# The first attempt routes every touched net, each later one only the nets of the markers left:
+# those of the window route (routed nets, and held ones, which the router may not move), then
+# those that the router's checker finds in the whole block once the wires are back, since the
+# window route sees the held wires as fixed supply shapes and misses end-of-line rules against
+# them (run E5: 4 M3 end-of-line markers at a new AND that sign-off found). Every other net keeps
+# its wires from the attempt that routed it (runs E3 to E5 routed all touched nets again at each
+# attempt, 15 to 20 minutes each, and revision B had not converged after four).
+set pending [lsort [dict keys $rerouted]]
+set last_markers ""
+set routed_list [open $::env(RESULTS_DIR)/6_0_eco_routed_list.txt w]
+set checks 0
+set max_attempts 12
+set max_checks 4
 for {set attempt 1} {1} {incr attempt} {
-  set stream [open $route_nets w]
-  puts $stream [join [lsort [dict keys $rerouted]] \n]
+  set stream [open $pending_nets w]
+  puts $stream [join $pending \n]
   close $stream
   write_db $route_in
   file delete -force $route_out $drc_report
+  utl::info FLW 230 "refresh: route attempt $attempt, [llength $pending] nets, window margin $window_margin um"
+  set route_log $::env(LOG_DIR)/6_0_refresh_route_$attempt.log
   set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    -python $::env(FLOW_DIR)/eco_route.py $route_in $route_nets $route_out $drc_report $window_margin \
-    $::env(NUM_CORES) >& $route_log}]
+    -python $::env(FLOW_DIR)/refresh_route.py $route_in $pending_nets $route_out $drc_report \
+    $window_margin $::env(NUM_CORES) >& $route_log}]
   set stream [open $route_log]
   set route_text [read $stream]
   close $stream
-  if {!$failed && [file exists $route_out]} {
-    break
+  set violations [regexp {refresh_route: \d+ routing violations} $route_text]
+  if {[file exists $route_out] && (!$failed || $violations)} {
+    copy_wires $route_out $pending
+    # each attempt's result and nets, which the ECO-wire check compares the final wires with
+    file rename -force $route_out $::env(RESULTS_DIR)/6_0_eco_routed_$attempt.odb
+    file copy -force $pending_nets $::env(RESULTS_DIR)/6_0_eco_nets_$attempt.txt
+    puts $routed_list "6_0_eco_routed_$attempt.odb 6_0_eco_nets_$attempt.txt"
+    flush $routed_list
   }
-  if {$attempt < 6 && [file exists $drc_report]} {
-    set stream [open $drc_report]
-    set report [read $stream]
-    close $stream
-    set added_nets {}
-    foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $report] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $name]
-            && [lsearch -exact $added_nets $name] < 0} {
-          lappend added_nets $name
-        }
+  set fix {}
+  if {!$failed && [file exists $::env(RESULTS_DIR)/6_0_eco_routed_$attempt.odb]} {
+    puts [lindex [regexp -all -inline {refresh_route: [^\n]*} $route_text] end]
+    # the router's checker on the whole block, markers of a touched net only, and none on the edge
+    # of a check tile (the block had none before the ECO, and a bare check also reports false
+    # markers at its tiles' edges: flow/route_check.py)
+    write_db $check_in
+    file delete -force $check_report
+    set check_log $::env(LOG_DIR)/6_0_refresh_check_$attempt.log
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        -python $::env(FLOW_DIR)/route_check.py $check_in $check_report $::env(NUM_CORES) >& $check_log}]
+        || ![file exists $check_report]} {
+      utl::error FLW 231 "refresh: the router's check of the whole block did not run, see $check_log"
+    }
+    incr checks
+    set touched_markers 0
+    foreach nets [marker_nets $check_report] {
+      set touched 0
+      foreach name $nets {
+        incr touched [dict exists $rerouted $name]
+      }
+      if {$touched} {
+        incr touched_markers
+        lappend fix {*}$nets
       }
     }
-    if {[llength $added_nets] > 0} {
-      utl::warn FLW 218 "refresh: [llength $added_nets] held nets in routing violations are routed again: $added_nets"
-      route_again $added_nets
-      continue
+    utl::info FLW 232 "refresh: the router's check of the whole block: $touched_markers markers on touched nets"
+    if {[llength $fix] == 0} {
+      break
     }
-    # violations between routed nets alone: the same windows give the same result, so the router
-    # gets wider ones (run E3, revision B: 27 violations among routed nets in the staging buffer
-    # after two rounds of held nets)
-    incr window_margin 5
-    utl::warn FLW 228 "refresh: routing violations among the routed nets, the windows grow to a margin of $window_margin um"
-    continue
-  }
-  if {$attempt < 6 && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
+    # markers that rounds of their own do not clear are left to sign-off's routing check, which
+    # judges the final database (a bare check also reports false markers at its tiles' edges)
+    if {$checks >= $max_checks || $attempt >= $max_attempts} {
+      utl::warn FLW 234 "refresh: $touched_markers markers on touched nets left after $checks checks of the whole block, see $check_report: [lsort -unique $fix]"
+      break
+    }
+  } elseif {[file exists $drc_report] && $violations} {
+    foreach nets [marker_nets $drc_report] {
+      lappend fix {*}$nets
+    }
+    foreach {match name} [regexp -all -inline {refresh_route: bad route (\S+):} $route_text] {
+      lappend fix $name
+    }
+    # with the touched nets beside each marker, so that the next attempt has room to move (held
+    # nets beside it stay, so that the count of nets routed again grows only by those in markers)
+    foreach {match name} [regexp -all -inline {refresh_route: near marker (\S+)} $route_text] {
+      if {[dict exists $rerouted $name]} {
+        lappend fix $name
+      }
+    }
+  } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
     set iterm [$block findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
-        && ![dict exists $rerouted [[$iterm getNet] getName]]} {
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       utl::warn FLW 219 "refresh: $pin_name has no access point, [[$iterm getNet] getName] is routed again"
-      route_again [list [[$iterm getNet] getName]]
-      continue
+      lappend fix [[$iterm getNet] getName] {*}$pending
     }
   }
-  regexp {eco_route: [^\n]*} $route_text reason
-  utl::error FLW 220 "refresh: route of the changed nets failed ([expr {[info exists reason] ? $reason : "no result"}]), see $route_log"
-}
-puts [lindex [regexp -all -inline {eco_route: [^\n]*} $route_text] end]
-
-# wires of the routed nets back into the block, patches from the raw wire data in the decoder's order
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $route_out
-set routed_block [[$routed_db getChip] getBlock]
-set tech [ord::get_db_tech]
-set decoder [odb::dbWireDecoder]
-set encoder [odb::dbWireEncoder]
-foreach name [lsort [dict keys $rerouted]] {
-  set source_wire [[$routed_block findNet $name] getWire]
-  set patches {}
-  for {set index 0} {$index < [$source_wire length]} {incr index} {
-    if {([$source_wire getOpcode $index] & 31) == 14} {
-      lappend patches [list [$source_wire getData $index] [$source_wire getData [expr {$index + 1}]] \
-        [$source_wire getData [expr {$index + 2}]] [$source_wire getData [expr {$index + 3}]]]
-    }
+  set fix [lsort -unique $fix]
+  if {[llength $fix] > 0 && $attempt >= $max_attempts} {
+    regexp {refresh_route: [^\n]*} $route_text reason
+    utl::error FLW 220 "refresh: route of the changed nets not clean after $attempt attempts\
+ ([expr {[info exists reason] ? $reason : "no result"}]), see $route_log"
   }
-  $encoder begin [odb::dbWire_create [$block findNet $name]]
-  $decoder begin $source_wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $opcode \
-      $odb::dbWireDecoder_PATH {
-        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_POINT {
-        $encoder addPoint {*}[$decoder getPoint]
-      } \
-      $odb::dbWireDecoder_POINT_EXT {
-        $encoder addPoint {*}[$decoder getPoint_ext]
-      } \
-      $odb::dbWireDecoder_TECH_VIA {
-        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
-      } \
-      $odb::dbWireDecoder_RECT {
-        $encoder addRect {*}[lindex $patches 0]
-        set patches [lrange $patches 1 end]
-      } \
-      default {
-        utl::error FLW 221 "refresh: $name: wire opcode $opcode from the router not copied"
-      }
+  if {[llength $fix] == 0} {
+    regexp {refresh_route: [^\n]*} $route_text reason
+    utl::error FLW 220 "refresh: route of the changed nets failed ([expr {[info exists reason] ? $reason : "no result"}]), see $route_log"
   }
-  $encoder end
+  # the same nets again give the same result, so the router gets wider windows
+  if {$fix eq $last_markers} {
+    incr window_margin 5
+  }
+  set last_markers $fix
+  # an attempt whose markers take more nets than it routed routes every touched net again, with
+  # those of the markers (run E6, revision B: 80 nets of markers routed alone ended with 151
+  # violations on 86 nets), and so does a window attempt whose markers take more than 100 nets (the same run:
+  # 199 nets of markers and their touched neighbours, routed among fixed wires, ended iteration 4
+  # with 459 violations, where the first attempt had left 70)
+  if {($attempt > 1 && [llength $fix] > [llength $pending]) || ($violations && [llength $fix] > 100)} {
+    utl::warn FLW 235 "refresh: [llength $fix] nets in markers after routing [llength $pending], so every touched net is routed again"
+    set fix [lsort -unique [concat $fix [dict keys $rerouted]]]
+  }
+  set held 0
+  foreach name $fix {
+    incr held [expr {![dict exists $rerouted $name]}]
+  }
+  utl::warn FLW 218 "refresh: [llength $fix] nets in markers ($held of them held until now) are routed again: $fix"
+  route_again $fix
+  set pending $fix
 }
-odb::dbDatabase_destroy $routed_db
+close $routed_list
+set stream [open $route_nets w]
+puts $stream [join [lsort [dict keys $rerouted]] \n]
+close $stream
+utl::info FLW 233 "refresh: routed in $attempt attempts, $checks checks of the whole block"
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_refresh_antennas.log]
 if {$antenna_nets > 0} {

@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--nets", required=True, help="nets that the ECO may route again")
     parser.add_argument("--routed", help="database whose wires the touched nets must carry")
+    parser.add_argument("--routed-list", help="lines of a routed database and its net list, one a route "
+                        "attempt in order, paths from the list's folder: each touched net must carry the "
+                        "wires of the last attempt that routed it")
     parser.add_argument("--removed", help="nets that the ECO took out with their cells, each absent after it")
     args = parser.parse_args()
 
@@ -81,6 +84,42 @@ def main():
             failures.append(f"{net.getName()}: new net outside the net list")
 
     routed_checked = 0
+    if args.routed and args.routed_list:
+        raise SystemExit("FAIL --routed and --routed-list together")
+    if args.routed_list:
+        listing = Path(args.routed_list)
+        if not listing.is_file():
+            raise SystemExit(f"FAIL missing routed list {listing}")
+        source_of = {}
+        attempts = []
+        for number, line in enumerate(listing.read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2:
+                raise SystemExit(f"FAIL {listing} line {number} is not a database and a net list: {line!r}")
+            db_path, nets_path = (listing.parent / field for field in fields)
+            if not nets_path.is_file():
+                raise SystemExit(f"FAIL missing net list {nets_path}")
+            names = set(nets_path.read_text().split())
+            if not names:
+                raise SystemExit(f"FAIL empty net list {nets_path}")
+            attempts.append(load(db_path))
+            for name in names:
+                if name not in touched:
+                    failures.append(f"{name}: routed in {db_path.name} but not in the net list")
+                source_of[name] = len(attempts) - 1
+        if not attempts:
+            raise SystemExit(f"FAIL no route attempt in {listing}")
+        for name in sorted(touched):
+            target = after.findNet(name)
+            if name not in source_of:
+                failures.append(f"{name}: in the net list but routed by no attempt")
+                continue
+            source = attempts[source_of[name]].findNet(name)
+            if source is None or target is None:
+                failures.append(f"{name}: missing in the routed or the final database")
+            elif not wire_stream(target) or wire_stream(source) != wire_stream(target):
+                failures.append(f"{name}: wire differs from the attempt that routed it")
+            routed_checked += 1
     if args.routed:
         routed = load(args.routed)
         for name in sorted(touched):

@@ -26,8 +26,8 @@ reason = "lock-up latches of the scan chains, open on the low phase of clk, ahea
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
-except = ["request_filter/_3647_", "request_filter/_3646_"]
-reason = "the request filter's gate for grant && (victim || !hit) and the inverter of the filter hit before it: with a write-back of either kind clearing its quarter's bit the gate's output is the grant itself, so the ECO joins its loads to the grant and takes both out"
+except = ["request_filter/_3647_", "request_filter/_3646_", "staging_buffer/_18884_", "staging_buffer/_19908_"]
+reason = "the request filter's gate for grant && (victim || !hit) and the inverter of the filter hit before it: with a write-back of either kind clearing its quarter's bit the gate's output is the grant itself, so the ECO joins its loads to the grant and takes both out; and the keep gates of the two staging banks, (A1 | A2) & reset_n, each replaced by a three-input gate beside it that also takes the bank's discard register, so that the discard adds no stage to the reset's path into the bank's clock-gate enable"
 
 [[goal]]
 figure = "cells_moved"

@@ -100,11 +100,22 @@ database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
   latch is needed;
 - new loads on old nets take buffers of their own, so that the old paths keep their load; the new
   registers' scan enables take buffers of eight;
+- each staging bank's keep gate, `(A1 | A2) & reset_n`, which clears the bank as a reset does, is
+  replaced by a three-input gate beside it that also takes the bank's discard register, so that the
+  discard adds no stage to the reset's path into the bank's clock-gate enable (run E5 read -9.0 ps
+  there with an AND2 ahead of the gate); the two old gates are listed under the `[frozen]` table's
+  `except` with the two request-filter cells;
 - hold is checked on every endpoint that the edits reach and on the new registers' inputs, delay
   cells go where it misses, and only the touched nets are routed again, in windows, as the hold ECO
-  routes its delay cells, with every net whose wire lies on or beside a new cell's shape above M1
-  (the scan flip-flop's M2 pins and obstructions); the ECO-wire check holds every other net's wires
-  unchanged.
+  routes its delay cells (`flow/refresh_route.py` on the windows of `flow/eco_route.py`), with every
+  net whose wire lies on or beside a new cell's shape above M1 (the scan flip-flop's M2 pins and
+  obstructions). The first attempt routes every touched net; each later one routes only the nets
+  of the markers left, with the touched nets beside them, every other net keeping the wires of the
+  attempt that routed it; once an attempt is clean the router's own checker
+  (`drt::check_drc`, `flow/route_check.py`) reads the whole block, and a marker on a touched net
+  that does not lie on the edge of the checker's tiles (where a bare check gives false markers) is
+  routed again, up to four such checks. The ECO-wire check holds every other net's wires
+  unchanged, and every touched net's wires equal to those of the last attempt that routed it.
 
 `signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
 levels with the level's locked limits, the patched copy's RTL, bench and synthesis, a `[frozen]`
@@ -285,7 +296,7 @@ project has short checks of its own. Each was seen to fail on a bad input
 | chip-level trial: the abstract routed in a generated top with zero violations, every pin joined, nothing inside the outline but the buses in the stripes and the supply, no new marker of the kit's deck on the merged GDS | `make integration-trial REV=a`; bad inputs `make trial-tests REV=a` |
 | the trial top timed with the late and early models against flat timing, every port group's worst setup and hold within 3 ps, in both modes at SS and FF | `make trial-timing REV=a` |
 | the ECO's delay-cell route: every untouched net's wires unchanged, the touched nets carrying their own route | `make check-eco-wires REV=a` (in `make eco`); bad inputs `make check-eco-wires-negative` |
-| the ECO `refresh`'s route: the same check, with the nets that it took out with their cells listed and absent after it | in `make eco-refresh`; bad lists `make check-eco-wires-removed REV=a` |
+| the ECO `refresh`'s route: the same check, with the nets that it took out with their cells listed and absent after it, and each touched net's wires those of the last route attempt that routed it | in `make eco-refresh`; bad lists, and a list of attempts with one net left out, `make check-eco-wires-removed REV=a` |
 | the ECO configurations' equivalence netlist (`scripts/refresh_synth_equiv.py`): a module of an unchanged RTL file taken from the frozen synthesis, a changed one kept; unchanged ports, a module missing from the frozen netlist and one that no RTL file defines each stop it | `make check-synth-equiv` (in CI) |
 
 Each level is flat, one netlist in each outline. Flat timing across the hierarchy that a chip
@@ -326,11 +337,13 @@ run F10. Release 1.2 is open:
   sign-off and the ECO'd design's views) ran one by one in runs E1 to E5, not as one `make signoff`;
   the views, the trial and the own checks on the ECO'd design were last run on run E2's layout,
   and `make check-layout` has not been run on an ECO'd database.
-- The route of the ECO stage repeats itself from pass 0 when an attempt leaves violations against a
-  held net (in every level and run from E2 to E5), each attempt 15 to 20 minutes.
 - `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
-  lines), since the frozen flow's script stays unchanged so that make rebuilds release 1.1's
+  lines), and `flow/refresh_route.py` repeats the start of `flow/eco_route.py`'s main (about 12
+  lines), since the frozen flow's scripts stay unchanged so that make rebuilds release 1.1's
   database as stated in Rebuilds.
+- The route's full-block check passes over a marker that lies within 0.06 um of a check tile's
+  edge (a band of about 6% of each axis), real or false; sign-off's routing check, which leaves out
+  only the checker's false markers, judges the final database.
 - The patched bench's prediction of write-back grants follows the demand reads that it predicts,
   not the target-quarter reads, and its directed tests keep resolved branches out of quarters that
   steering reads meanwhile; a counter wrap is checked by the reference model only; the hold for a
