@@ -421,6 +421,26 @@ record.
      - not run
      - not run
      - e3_refresh_eco.rst
+   * - E6
+     - revision A
+     - ECO refresh on a fresh build, three-input keep gates, route attempts with the check of the whole block, SIGNOFF PASS (28 passed)
+     - +10.1
+     - 0
+     - +8.6 ps
+     - not run
+     - 0, 0 LVS shorts
+     - 9,053.8 routed
+     - e6_refresh_eco.rst
+   * - E6
+     - revision B
+     - ECO refresh, route not finished (attempts over every touched net: 70, 42 and 2 violations; the fifth not finished at the end of the run)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - e6_refresh_eco.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

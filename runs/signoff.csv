@@ -18,19 +18,19 @@ pombal_btb_reva,wire_length_um,582658
 pombal_btb_reva_refresh,bench_cycles,4900
 pombal_btb_reva_refresh,bench_first_install_cycles,7
 pombal_btb_reva_refresh,bench_region_install_cycles,24
-pombal_btb_reva_refresh,cell_area_um2,9053.73
+pombal_btb_reva_refresh,cell_area_um2,9053.83
 pombal_btb_reva_refresh,core_area_um2,24768.2
 pombal_btb_reva_refresh,die_area_um2,25471.9
 pombal_btb_reva_refresh,excepted_endpoints,3300
 pombal_btb_reva_refresh,exceptions,20
-pombal_btb_reva_refresh,hold_slack_ns,0.007481
+pombal_btb_reva_refresh,hold_slack_ns,0.008638
 pombal_btb_reva_refresh,max_delays_ns,11.072
 pombal_btb_reva_refresh,period_ns,1.072
-pombal_btb_reva_refresh,power_mw,70.6552
-pombal_btb_reva_refresh,setup_slack_ns,-0.008991
+pombal_btb_reva_refresh,power_mw,70.6523
+pombal_btb_reva_refresh,setup_slack_ns,0.010114
 pombal_btb_reva_refresh,synth_cells,51357
 pombal_btb_reva_refresh,timed_endpoints,38512
-pombal_btb_reva_refresh,wire_length_um,596518
+pombal_btb_reva_refresh,wire_length_um,596664
 pombal_btb_revb,bench_cycles,4835
 pombal_btb_revb,bench_first_install_cycles,7
 pombal_btb_revb,bench_region_install_cycles,24

@@ -17,8 +17,8 @@ of input and output registers, and the north band and east column hold the logic
 ## Targets and results
 
 Both levels are **signed off** as release 1.1. Release 1.2, the ECO `refresh` on the frozen
-design (below), is built and partly signed off on release 1.1's databases (runs E1 to E5); its
-release run has not been made. Release 1.1 is run F10 (below): the whole `make signoff` of commit
+design (below), is built and partly signed off in development runs E1 to E6 (in run E6 revision
+A's ECO configuration passes sign-off); its release run has not been made. Release 1.1 is run F10 (below): the whole `make signoff` of commit
 15ec8d1 gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and
 every own check and the chip-level trial passed on both levels; signoff/pending holds only rows
 of the ECO configurations of release 1.2. Its
@@ -143,6 +143,22 @@ enable, from +17.0 ps before the ECO), and 4 M3 end-of-line markers beside one n
 `equiv`, `lvs`, `drc` and `electrical` pass, and hold is +7.5 ps at FF (+10.2 before). Revision
 B's ECO stage did not finish its route in runs E3 to E5 (27 and 56 violations left in the staging
 buffer in E3 and E4; E5 was stopped in its fourth attempt), so its last sign-off is run E2's.
+
+Run E6 (`runs/e6_refresh_eco.rst`) built both levels afresh from an empty build folder and carried
+the ECO into them with the three-input keep gates and the new route attempts. In revision A the ECO
+added 494 cells (400 of the edits, 40 of them registers, 90 buffers, 4 delay cells), removed 4 (the
+two request-filter cells and the two keep gates), moved none, and routed 856 nets again, in 52
+minutes on 7 threads (five route attempts, four checks of the whole block). Setup at SS is +10.1 ps
+(+17.0 before the ECO, run F9), hold +8.6 ps at FF, clock slew 45.1 ps at TT, static drop 2.30%;
+`signoff run signoff/pombal_btb_reva_refresh.toml` gave SIGNOFF PASS once run E5's two rows were
+taken out of signoff/pending. On revision A's ECO'd database the scan shift through all
+eight chains, the four-state reset simulation (and of the patched RTL), the clock report, the
+ECO-wire check with its bad lists, the views and their tests passed, and so did
+`scripts/check_floorplan.py` and `scripts/check_boundary.py` (A's 11 checks; B's netlist check
+fails against A's ECO'd netlist, since B was taken before its ECO). The chip-level trial on revision A's ECO'd views passed (`make integration-trial`, `make trial-timing`: every port group within 3 ps of flat timing, `make trial-tests`). Revision B's ECO stage
+had not finished its route when run E6 ended: the attempts over every touched net left 70, 42 and 2
+violations, while those over the nets of the markers alone made things worse, so its figures in
+signoff/pending stay run E2's.
 
 ## Release 1.1
 
@@ -323,20 +339,23 @@ inside the routed trial top against the models.
 Release 1.1 is signed off: both levels pass sign-off, the own checks and the chip-level trial in
 run F10. Release 1.2 is open:
 
-- The ECO configurations do not pass sign-off (signoff/pending). Revision A, run E5: setup -9.0 ps
-  on one endpoint, the reset through a staging bank's keep gate into its clock-gate enable, and 4
-  M3 end-of-line markers beside `eco_refresh_bank0_match_0_4`. Revision B: the ECO stage's window
-  route leaves violations among the routed nets in the staging buffer (runs E3 and E4) and had
-  not finished in run E5; its figures in signoff/pending are run E2's.
+- Revision A's ECO configuration passes sign-off in run E6, a development run. Revision B's ECO
+  stage did not finish its route in runs E3 to E6 (in E6 the attempts over every touched net left
+  70, 42 and 2 violations in the staging buffer, and those over the nets of the markers alone, among
+  fixed wires, made things worse), so its rows in signoff/pending keep run E2's figures. The
+  route's rule for a window attempt with markers is the open question: in revision B every touched
+  net routed again converged and the markers' nets alone did not, in revision A the reverse was
+  quicker.
 - The bench's prediction of a discard takes effect one cycle before the RTL's; the directed case
   for a resolved branch new at the head sets its prediction for a pick in the discard cycle itself.
 - The release run of release 1.2, one `make signoff` of one commit from an empty build folder
   followed by `signoff run signoff/pombal_btb_revX_refresh.toml --release`, has not been made;
   runs E1 and E2 ran the ECO on run F10's build.
 - `scripts/signoff.sh`'s new steps (the patched synthesis, the ECO stage, the ECO configurations'
-  sign-off and the ECO'd design's views) ran one by one in runs E1 to E5, not as one `make signoff`;
-  the views, the trial and the own checks on the ECO'd design were last run on run E2's layout,
-  and `make check-layout` has not been run on an ECO'd database.
+  sign-off and the ECO'd design's views) ran one by one in runs E1 to E6, not as one `make signoff`;
+  on revision A the views, the trial and the own checks ran on run E6's ECO'd design, on revision
+  B last on run E2's, and `make check-layout` has not been run with both levels ECO'd (run E6 ran
+  its two scripts on A's ECO'd database beside B's database before the ECO).
 - `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
   lines), and `flow/refresh_route.py` repeats the start of `flow/eco_route.py`'s main (about 12
   lines), since the frozen flow's scripts stay unchanged so that make rebuilds release 1.1's
