@@ -649,13 +649,15 @@ proc marker_nets {report_file} {
   return $markers
 }
 
-# The first attempt routes every touched net, each later one only the nets of the markers left:
-# those of the window route (routed nets, and held ones, which the router may not move), then
-# those that the router's checker finds in the whole block once the wires are back, since the
-# window route sees the held wires as fixed supply shapes and misses end-of-line rules against
-# them (run E5: 4 M3 end-of-line markers at a new AND that sign-off found). Every other net keeps
-# its wires from the attempt that routed it (runs E3 to E5 routed all touched nets again at each
-# attempt, 15 to 20 minutes each, and revision B had not converged after four).
+# The first attempt routes every touched net. An attempt that ends with markers routes every
+# touched net again, with the held nets of its markers, which the router may not move otherwise:
+# in run E6 such attempts on revision B left 70, 42 and 2 markers, while attempts that routed only
+# the markers' nets (and the touched nets beside them) among the fixed wires of the rest ended with
+# more markers than they began with, three times. A clean attempt is followed by the router's
+# checker on the whole block, since the window route sees the held wires as fixed supply shapes and
+# misses end-of-line rules against them (run E5: 4 M3 end-of-line markers at a new AND that
+# sign-off found); only the nets of those markers are routed again, every other net keeping its
+# wires from the attempt that routed it.
 set pending [lsort [dict keys $rerouted]]
 set last_markers ""
 set routed_list [open $::env(RESULTS_DIR)/6_0_eco_routed_list.txt w]
@@ -728,13 +730,6 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {match name} [regexp -all -inline {refresh_route: bad route (\S+):} $route_text] {
       lappend fix $name
     }
-    # with the touched nets beside each marker, so that the next attempt has room to move (held
-    # nets beside it stay, so that the count of nets routed again grows only by those in markers)
-    foreach {match name} [regexp -all -inline {refresh_route: near marker (\S+)} $route_text] {
-      if {[dict exists $rerouted $name]} {
-        lappend fix $name
-      }
-    }
   } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
     set iterm [$block findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
@@ -757,13 +752,8 @@ for {set attempt 1} {1} {incr attempt} {
     incr window_margin 5
   }
   set last_markers $fix
-  # an attempt whose markers take more nets than it routed routes every touched net again, with
-  # those of the markers (run E6, revision B: 80 nets of markers routed alone ended with 151
-  # violations on 86 nets), and so does a window attempt whose markers take more than 100 nets (the same run:
-  # 199 nets of markers and their touched neighbours, routed among fixed wires, ended iteration 4
-  # with 459 violations, where the first attempt had left 70)
-  if {($attempt > 1 && [llength $fix] > [llength $pending]) || ($violations && [llength $fix] > 100)} {
-    utl::warn FLW 235 "refresh: [llength $fix] nets in markers after routing [llength $pending], so every touched net is routed again"
+  # after the router's own markers every touched net goes again (see above)
+  if {$violations} {
     set fix [lsort -unique [concat $fix [dict keys $rerouted]]]
   }
   set held 0

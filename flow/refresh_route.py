@@ -2,18 +2,23 @@
 # alone in windows, every other net held as fixed wires, as flow/eco_route.py routes the hold ECO's
 # delay cells (whose windows, cut-down and wire reading it takes unchanged, so that the frozen
 # flow's route stays as it is). Unlike that route it writes its result with violations too and
-# names every net whose route is open or leaves the windows, so that the calling session keeps the
-# clean nets' wires and routes only the nets of the markers again.
+# names every net whose route is open or leaves the windows, so that the calling session routes
+# them again with the nets of the router's markers, and it gives the router more iterations
+# (END_ITERATION below).
 # Usage: openroad -python refresh_route.py IN.odb NETS OUT.odb DRC_REPORT MARGIN_UM THREADS
-import re
 import sys
 from pathlib import Path
 
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_route import (END_ITERATION, check_routes, cut_down, grown, overlap, route_windows,  # noqa: E402
-                       via_shapes, wire_shapes)
+from eco_route import check_routes, cut_down, route_windows  # noqa: E402
+
+
+# The hold ECO's route ends at the router's 10th iteration (flow/eco_route.py). Here a whole
+# attempt over every touched net of revision B still ended there with 70, 42 and 2 markers (run E6),
+# while the counts were still falling.
+END_ITERATION = 30
 
 
 def fail(message):
@@ -32,39 +37,6 @@ def bad_routes(block, names, windows, guard):
         except SystemExit:
             bad.append(name)
     return bad
-
-
-# The signal nets, routed or held, with a shape on a marker's layer within a distance of one of the
-# router's markers: the nets that a later attempt routes with those of the marker, so that it has
-# room to move (run E6, revision B: 80 nets of markers routed among fixed neighbours ended with 151
-# violations).
-def near_markers(block, report, distance):
-    units = block.getDbUnitsPerMicron()
-    markers = []
-    for x1, y1, x2, y2, layer in re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) "
-                                             r"on Layer (\S+)", report):
-        box = tuple(int(round(float(value) * units)) for value in (x1, y1, x2, y2))
-        markers.append((layer, grown(box, distance)))
-    if report.count("violation type") != len(markers):
-        fail(f"{report.count('violation type')} markers but {len(markers)} places read from the report")
-    near = set()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        shapes = []
-        if net.isSpecial():
-            for swire in net.getSWires():
-                for sbox in swire.getWires():
-                    if sbox.isVia():
-                        continue
-                    shapes.append((sbox.getTechLayer().getName(), (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
-        elif net.getWire() is not None:
-            for kind, item, where in wire_shapes(net.getWire()):
-                shapes += [(item.getName(), where)] if kind == "wire" else via_shapes(item, *where)
-        if any(layer == marker_layer and overlap(box, marker_box)
-               for layer, box in shapes for marker_layer, marker_box in markers):
-            near.add(net.getName())
-    return near
 
 
 def main():
@@ -113,8 +85,6 @@ def main():
         print(f"refresh_route: bad route {name}: see the eco_route line above", flush=True)
         violations += 1
     if violations:
-        for name in sorted(near_markers(block, report, int(0.3 * units))):
-            print(f"refresh_route: near marker {name}", flush=True)
         fail(f"{violations} routing violations and bad routes, see {drc_report}")
     print(f"refresh_route: {len(touched)} nets routed, every pin joined, no violations", flush=True)
 

@@ -109,12 +109,13 @@ database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
   cells go where it misses, and only the touched nets are routed again, in windows, as the hold ECO
   routes its delay cells (`flow/refresh_route.py` on the windows of `flow/eco_route.py`), with every
   net whose wire lies on or beside a new cell's shape above M1 (the scan flip-flop's M2 pins and
-  obstructions). The first attempt routes every touched net; each later one routes only the nets
-  of the markers left, with the touched nets beside them, every other net keeping the wires of the
-  attempt that routed it; once an attempt is clean the router's own checker
+  obstructions). Each attempt routes every touched net, with the held nets of the last attempt's
+  markers, up to the router's 30th iteration (the hold ECO's route stops at the 10th); once an
+  attempt is clean the router's own checker
   (`drt::check_drc`, `flow/route_check.py`) reads the whole block, and a marker on a touched net
   that does not lie on the edge of the checker's tiles (where a bare check gives false markers) is
-  routed again, up to four such checks. The ECO-wire check holds every other net's wires
+  routed again alone, every other net keeping the wires of the attempt that routed it, up to four
+  such checks. The ECO-wire check holds every other net's wires
   unchanged, and every touched net's wires equal to those of the last attempt that routed it.
 
 `signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
