@@ -43,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage refresh-equiv-netlist check-synth-equiv check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage refresh-image refresh-equiv-netlist check-synth-equiv check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
@@ -63,6 +63,7 @@ help:
 	@echo "make refresh-synth                     synthesis of the patched copy with the frozen settings"
 	@echo "make eco-refresh [REV=a|b]             the ECO refresh on the eco variant's database, final report and GDS"
 	@echo "make refresh-stage [REV=a|b]           the ECO refresh alone, from the databases as they stand"
+	@echo "make refresh-image RUN=e7 [REV=a|b]    picture of the ECO'd level, added cells highlighted, in runs/images"
 	@echo "make check-eco-wires-removed [REV=a|b] the ECO-wire check's list of removed nets on bad lists"
 	@echo "make check-synth-equiv                 the equivalence netlist's generator on good and bad inputs"
 	@echo "make refresh-equiv-netlist [REV=a|b]   the netlist that the ECO configuration's equiv check compares with"
@@ -238,6 +239,14 @@ $(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESUL
 		--routed-list $(REFRESH_RESULTS)/6_0_eco_routed_list.txt --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
 	$(ORFS_REFRESH) do-6_report do-gds
 	$(MAKE) --no-print-directory refresh-equiv-netlist
+
+# picture of the ECO'd level with the cells that the ECO added highlighted, for a run record:
+# make refresh-image REV=a RUN=e7 (needs ImageMagick's convert)
+refresh-image:
+	ODB_FILE=$(REFRESH_RESULTS)/6_final.odb START_CELLS=$(REFRESH_RESULTS)/6_0_refresh_start_cells.txt \
+		IMAGE_FILE=$(REFRESH_RESULTS)/refresh.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui flow/refresh_image.tcl
+	convert $(REFRESH_RESULTS)/refresh.png -resize 1000x -colors 64 PNG8:runs/images/$(RUN)_rev$(REV)_refresh.png
 
 # the netlist that the ECO configuration's equiv check takes as files.synth: the patched synthesis
 # with the modules of unchanged RTL files as the frozen synthesis maps them

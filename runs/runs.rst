@@ -441,6 +441,26 @@ record.
      - not run
      - not run
      - e6_refresh_eco.rst
+   * - E7
+     - revision A
+     - release 1.2: ECO refresh in one make signoff from an empty build folder, SIGNOFF PASS (29 passed; --release 30)
+     - +9.4
+     - 0
+     - +8.7 ps
+     - not run
+     - 0, 0 LVS shorts
+     - 9,053.8 routed
+     - e7_release.rst
+   * - E7
+     - revision B
+     - release 1.2: ECO refresh in the same make signoff, not signed off: signal slew at SS over 320 ps on 24 pins and 5 routing markers open (signoff/pending)
+     - +15.6
+     - 0
+     - +4.2 ps
+     - not run
+     - 0, 5 routing markers, 0 LVS shorts
+     - 9,047.7 routed
+     - e7_release.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

@@ -16,46 +16,47 @@ of input and output registers, and the north band and east column hold the logic
 
 ## Targets and results
 
-Both levels are **signed off** as release 1.1. Release 1.2, the ECO `refresh` on the frozen
-design (below), is built and partly signed off in development runs E1 to E6 (in run E6 revision
-A's ECO configuration passes sign-off); its release run has not been made. Release 1.1 is run F10 (below): the whole `make signoff` of commit
-15ec8d1 gave `SIGNOFF PASS` for `pombal_btb_reva` and `pombal_btb_revb`, the ECO included, and
-every own check and the chip-level trial passed on both levels; signoff/pending holds only rows
-of the ECO configurations of release 1.2. Its
-layouts are those of run F9 (release 1.0), and so are its sign-off figures, which the table gives.
-Records: `runs/f10_release.rst`, with every sign-off item in `runs/f10_signoff_reva.txt` and
-`runs/f10_signoff_revb.txt`, and `runs/f9_release.rst`.
+Release 1.2 is commit 73956d4, run E7 (`runs/e7_release.rst`): one `make signoff` of commit
+b6f8b0a from a clean checkout and an empty build folder, with the ECO `refresh` carried into both
+revisions. Revision A is **signed off**: `pombal_btb_reva_refresh` gave SIGNOFF PASS in the run
+(29 passed) and with `--release` (30 passed). Revision B is **not signed off** in release 1.2: its
+ECO configuration leaves two items open, signal slew at SS on 24 pins (worst 367.9 ps against
+320) and 5 routing markers, both in signoff/pending with their cause (Open, below); every other
+check of it passed. Release 1.1 (run F10, below) is the last release that signs off both levels.
+Commit 73956d4 differs from b6f8b0a only in signoff/pending and runs/signoff.csv, which take run
+E7's results. The table gives run E7's sign-off figures of the ECO'd levels; every sign-off item is
+in `runs/e7_signoff_reva.txt` and `runs/e7_signoff_revb.txt`.
 
-| target (the specification's) | limit | revision A (runs F9 and F10, the same layout) | revision B (runs F9 and F10, the same layout) |
+| target (the specification's) | limit | revision A, release 1.2 (run E7) | revision B, release 1.2 (run E7) |
 |---|---|---|---|
-| core clock, setup, SS, extracted | 1,072 ps | +17.0 ps (TT +160.7, FF +242.2), TNS 0 | +21.8 ps (TT +168.6, FF +242.8), TNS 0 |
-| hold, every corner, 8 ps uncertainty | no violation | +21.6 ps at SS, +18.6 at TT, +10.2 at FF | +15.0 ps at SS, +18.6 at TT, +10.0 at FF |
-| clock slew at the register clock pins, TT | 60 ps | 36.1 ps | 39.5 ps |
-| port-register skew | within 53.6 ps of the mean | 34.0 ps at SS, 38.2 at FF | 21.7 ps at SS, 17.1 at FF |
-| signal slew | 320 ps | 288.3 ps at SS | 284.8 ps at SS |
+| core clock, setup, SS, extracted | 1,072 ps | +9.4 ps (TT +158.4, FF +211.5), TNS 0 | +15.6 ps (TT +176.1, FF +232.9), TNS 0 |
+| hold, every corner, 8 ps uncertainty | no violation | +18.4 ps at SS, +16.8 at TT, +8.7 at FF | +15.7 ps at SS, +17.5 at TT, +4.2 at FF |
+| clock slew at the register clock pins, TT | 60 ps | 45.1 ps | 41.3 ps |
+| port-register skew | within 53.6 ps of the mean | 35.5 ps at SS, 39.6 at FF | 20.8 ps at SS, 16.1 at FF |
+| signal slew | 320 ps | 297.2 ps at SS | **367.9 ps at SS, 24 pins over 320 ps (open, signoff/pending)** |
 | request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
 | 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
-| size | about 50,000 cells | 50,737 synthesized, 57,826 placed and routed | the same netlist, 58,106 placed and routed |
-| SLVT share | at most 25% of cells | 16.35% | 15.81% |
-| utilization | 50% (A), about 55% (B) | 50.6% after placement, 55.7% final | 54.7% after placement, 60.2% final |
+| size | about 50,000 cells | 51,357 synthesized (the patched copy), 58,317 placed and routed | the same netlist, 58,609 placed and routed |
+| SLVT share | at most 25% of cells | 16.20% | 15.67% |
+| utilization | 50% (A), about 55% (B) | 56.1% final by the plan's definition (after placement not measured in run E7) | 60.7% final (the same) |
 | outline | about 1.6:1, long edge north | 201.582 x 126.360 um, 25,472 um2 | 191.484 x 126.360 um, 24,196 um2, pins at A's places, nothing in the strip |
-| static IR drop per rail | 3% | VDD 1.53%, VSS 2.30% | VDD 1.51%, VSS 2.31% |
-| DRC, LVS | clean | DRC 0, routing rules 0, LVS clean | DRC 0, routing rules 0, LVS clean |
-| antennas | clean | `check_antennas` 0; the sign-off command has no ASAP7 antenna rules | the same |
-| power, TT, bench run `workload` | | 70.50 mW, of which SRAMs 61.73 mW (estimate) | 70.33 mW, of which SRAMs 61.72 mW (estimate) |
+| static IR drop per rail | 3% | VDD 1.55%, VSS 2.30% | VDD 1.51%, VSS 2.31% |
+| DRC, LVS | clean | DRC 0, routing rules 0, LVS clean | DRC 0, LVS clean; **routing rules: 5 markers (open, signoff/pending)** |
+| antennas | clean | `check_antennas` 0 after the ECO's route; the sign-off command has no ASAP7 antenna rules | the same |
+| power, TT, bench run `workload` | | 70.65 mW, of which SRAMs 61.73 mW (estimate) | 70.49 mW, of which SRAMs 61.72 mW (estimate) |
 | coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | the same |
-| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| timing models against flat timing at the trial top | within a few ps | every port group within 2.9 ps of flat timing, both modes at SS and FF (run F10) | within 2.5 ps (run F10) |
+| mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| timing models against flat timing at the trial top | within a few ps | every port group within 2.9 ps of flat timing, both modes at SS and FF | within 2.5 ps |
 
 The locked `cells = 100000` is a ceiling at twice the specification's estimate of about 50,000
 cells, since synthesis settings alone move the count by half, so the `size` check bounds the
 synthesis. The specification's size is met by the project's own count, 50,737 cells synthesized
-at filter depth 52 (run F9).
+at filter depth 52 (run F9), and 51,357 for the patched copy of release 1.2 (run E7).
 
 The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
 
-## Release 1.2 in preparation: the ECO `refresh`
+## Release 1.2: the ECO `refresh`
 
 Release 1.2 changes the block late, as an ECO on the frozen, routed design of both revisions. A
 resolved branch now refreshes the first level's copy of its branch: at its write it removes the
@@ -72,13 +73,13 @@ the first proposal (a wait that followed `l1_busy`, and one that any read held),
 as built fixes (`doc/design_review.rst`, findings E1 to E13).
 
 rtl/, tb/, model/ and tests/cases/ stay as frozen at commit 68be697, and `make` still builds release
-1.1's database from them. The change is one patch, `eco/refresh.patch`, which `make refresh-tree`
+1.1's flow from them (a rebuild can part from release 1.1's layout, as run E7's did: Rebuilds). The change is one patch, `eco/refresh.patch`, which `make refresh-tree`
 applies to a copy of the frozen tree under `build/refresh/tree` (RTL, bench, model and regenerated
 cases); `build/refresh/design.json` names that copy. The patched bench adds the run `refresh`, whose
 directed tests cover each case of the review, and fails on the frozen RTL with
 `BENCH FAIL: 212 failed checks and 0 port checker violations, first: APB read of 038 completed with pslverr`
 (its first behavioural miss: the stale-copy case, `installs differ from the expected 1, 1 missing`;
-`runs/e3_refresh_eco.rst`).
+`runs/e3_refresh_eco.rst`, and the same lines with release 1.2's bench in run E7, `runs/e7_release.rst`).
 
 `make eco-refresh REV=a|b` synthesizes the patched copy with the frozen settings (`make
 refresh-synth`, one netlist for both revisions) and carries the change into the eco variant's final
@@ -121,45 +122,66 @@ database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
 `signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
 levels with the level's locked limits, the patched copy's RTL, bench and synthesis, a `[frozen]`
 table against the eco variant's database (ports, pins, pin order, outline and placement kept, the
-M8, V8 and M9 supply layers unchanged, the two request-filter cells that the change no longer needs
-listed with their reason) and goals of no start cell moved, at most 600 cells added, 60 removed
+M8, V8 and M9 supply layers unchanged, the four start cells that the change takes out, two of the
+request filter and the staging banks' two keep gates, listed with their reason) and goals of no start cell moved, at most 600 cells added, 60 removed
 and 1,200 nets rerouted.
 
-Runs E1 and E2 (`runs/e1_refresh_eco.rst`) carried the ECO into run F10's databases of both
-revisions. In run E2 the ECO added 442 cells in A and 450 in B (392 of the edits, 35 of them
-registers, 49 buffers, and 1 and 9 hold delay cells), removed 2, moved and resized none, and routed
-724 and 737 nets again, within every goal of the `[frozen]` table; the ECO stage took 32 and 35
-minutes on 7 threads each. The ECO configurations' sign-off is not passed: SIGNOFF FAIL with 22
-(A) and 23 (B) checks passed, the misses listed in signoff/pending and in the Open list below.
-Setup at SS went from +17.0 to -195.4 ps (A) and from +21.8 to -216.1 ps (B); hold stayed
-positive at every corner (+9.0 and +5.4 ps at FF). The own checks, the views and the chip-level
-trial passed on both ECO'd levels.
+### Release notes
 
-Runs E3 to E5 (`runs/e3_refresh_eco.rst`) carried the registered wait and the script fixes into the
-same databases. In run E5 revision A's ECO added 492 cells (400 of the edits, 40 of them
-registers, 88 buffers, 4 delay cells), removed 2, moved and resized none, and routed 859 nets again,
-within every goal, in 48 minutes on 7 threads. Its sign-off (SIGNOFF FAIL, 22 checks passed) leaves
-two items open: setup at SS -9.0 ps on one endpoint (the reset into a staging bank's clock-gate
-enable, from +17.0 ps before the ECO), and 4 M3 end-of-line markers beside one new gate;
-`equiv`, `lvs`, `drc` and `electrical` pass, and hold is +7.5 ps at FF (+10.2 before). Revision
-B's ECO stage did not finish its route in runs E3 to E5 (27 and 56 violations left in the staging
-buffer in E3 and E4; E5 was stopped in its fourth attempt), so its last sign-off is run E2's.
+Release 1.2 is commit 73956d4. Its run, E7, is one `make signoff` (`NUM_CORES=14`) of commit b6f8b0a
+in a clean clone with no build folder, beside a read-only copy of the locked limits, started at
+the beginning of a session: 6 h 21 min 8 s, 30 of 31 steps passed, the one failure the sign-off step of revision B's ECO configuration (below). It rebuilt both levels to GDS, ran the hold ECO, carried
+the ECO `refresh` into each level, and ran the whole sign-off of both ECO configurations, the
+views, the chip-level trial and the own checks on the ECO'd design; no stage was reused. Then
+`signoff run signoff/pombal_btb_revX_refresh.toml --release -j 4` ran on each level of that build,
+revision A's in the run's checkout (b6f8b0a) and revision B's in a checkout of 73956d4 whose
+`build/` is the run's (`runs/release_1.2_reva.txt`, `runs/release_1.2_revb.txt`):
 
-Run E6 (`runs/e6_refresh_eco.rst`) built both levels afresh from an empty build folder and carried
-the ECO into them with the three-input keep gates and the new route attempts. In revision A the ECO
-added 494 cells (400 of the edits, 40 of them registers, 90 buffers, 4 delay cells), removed 4 (the
-two request-filter cells and the two keep gates), moved none, and routed 856 nets again, in 52
-minutes on 7 threads (five route attempts, four checks of the whole block). Setup at SS is +10.1 ps
-(+17.0 before the ECO, run F9), hold +8.6 ps at FF, clock slew 45.1 ps at TT, static drop 2.30%;
-`signoff run signoff/pombal_btb_reva_refresh.toml` gave SIGNOFF PASS once run E5's two rows were
-taken out of signoff/pending. On revision A's ECO'd database the scan shift through all
-eight chains, the four-state reset simulation (and of the patched RTL), the clock report, the
-ECO-wire check with its bad lists, the views and their tests passed, and so did
-`scripts/check_floorplan.py` and `scripts/check_boundary.py` (A's 11 checks; B's netlist check
-fails against A's ECO'd netlist, since B was taken before its ECO). The chip-level trial on revision A's ECO'd views passed (`make integration-trial`, `make trial-timing`: every port group within 3 ps of flat timing, `make trial-tests`). Revision B's ECO stage
-had not finished its route when run E6 ended: the attempts over every touched net left 70, 42 and 2
-violations, while those over the nets of the markers alone made things worse, so its figures in
-signoff/pending stay run E2's.
+| level | whole run in `make signoff` | `--release` |
+|---|---|---|
+| `pombal_btb_reva_refresh` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| `pombal_btb_revb_refresh` | SIGNOFF FAIL, 24 passed, with run E2's pending rows (Open) | SIGNOFF FAIL, 28 passed; failed: routing, electrical (the two open items, which `--release` does not allow) |
+
+The change is the ECO `refresh` above: the resolved branch's refresh of the first level's copy,
+the wait and discard that keep an older word of it out, and the counter `REFRESHES` at 0x038, as
+a patch on the frozen RTL carried into the routed databases. The ECO's figures, from sign-off:
+
+| figure (sign-off, run E7) | A before | A after | B before | B after |
+|---|---|---|---|---|
+| cells added: edits, buffers, hold delay cells | | 494: 400, 90, 4 | | 506: 400, 96, 10 |
+| cells removed, resized, moved | | 4, 0, 0 | | 4, 0, 0 |
+| nets routed again | | 856 | | 903 |
+| ECO stage, 7 threads | | 1 h 21 min (4,840 s), 3 route attempts | | 3 h 11 min (11,467 s), 6 route attempts |
+| setup, func, SS | +17.7 ps | +9.4 ps | +19.8 ps | +15.6 ps |
+| hold, SS / TT / FF | +21.7 / +18.6 / +10.5 ps | +18.4 / +16.8 / +8.7 ps | +15.3 / +18.5 / +10.1 ps | +15.7 / +17.5 / +4.2 ps |
+| clock slew at the register pins, TT | 36.8 ps | 45.1 ps | 39.2 ps | 41.3 ps |
+| signal slew, SS | 288.3 ps | 297.2 ps | 289.9 ps | 367.9 ps, 24 pins over 320 ps |
+
+"Before" is the eco variant's final database of the same build, which the ECO starts from
+(`signoff run signoff/pombal_btb_revX.toml --only parasitics,slack,electrical,corners,clocks,ir`);
+this build's layouts differ from release 1.1's from the first pass of detailed route on (Rebuilds),
+so its figures differ from release 1.1's by a few ps. A's worst setup path after the ECO runs from the core reset's
+synchronizer to a staging bank's clock-gate enable (`banks[0].bank_gate/icg/ENA`).
+
+Not run in release 1.2: the whole sign-off of the frozen configurations (`make signoff` without
+`SIGNOFF_FROZEN=1`); the full DRC deck on the trial's merged GDS (as in release 1.1); a comparison
+of run E7's frozen layouts with release 1.1's (`make compare-builds`), which differ from the first
+pass of detailed route on (15,332 violations against 15,330 in revision A, 15,313 against 15,410
+in revision B).
+
+### Development runs
+
+Runs E1 to E6 developed the ECO on the way to the release run (`runs/e1_refresh_eco.rst`,
+`runs/e3_refresh_eco.rst`, `runs/e6_refresh_eco.rst`). E1 and E2, on release 1.1's databases,
+added 442 and 450 cells and passed every goal of the `[frozen]` table, but setup at SS fell to
+-195.4 ps (A) and -216.1 ps (B) through the first form of the resolved branch's wait, which the
+registered wait of runs E3 to E5 removed. E5 left -9.0 ps on the reset's path into a staging bank's
+clock-gate enable, which the three-input keep gate of run E6 removed, and 4 M3 end-of-line markers
+that the window route did not see, which the router's check of the whole block now finds. In run E6
+revision A's ECO configuration passed sign-off; revision B's route did not finish, since attempts
+over the markers' nets alone, among fixed wires, ended with more markers than they began with, and
+attempts over every touched net stopped at the router's 10th iteration with 70, 42 and 2 markers.
+Run E7's route (every touched net again after markers, to the 30th iteration) comes from there.
 
 ## Release 1.1
 
@@ -272,15 +294,13 @@ rebuilds both levels from the checkout to GDS, with the hold ECO on the routed d
 the ECO `refresh` into each level (`make eco-refresh`), runs the whole `signoff run` of both ECO
 configurations, writes the views of the ECO'd design, routes the chip-level trial on them, and runs
 the project's own checks on the final databases and netlists; with `SIGNOFF_FROZEN=1` it also runs
-the whole sign-off of the frozen configurations. The figures below are those of release 1.1's
-`make signoff` (runs F9 and F10); release 1.2's has not been run. It runs
-outside CI. Both levels run side by side on half the cores each. In run F9, on 14 threads,
-synthesis took 2.5 min; floorplan, placement, the tree stage and global route 30 min (A) and 27 min
-(B); detailed route 1 h 19 min (A) and 1 h 10 min (B) on 7 threads each; the ECO and the whole
-sign-off run 38 min (A) and 32 min (B); the views and own checks of both levels 23 min; 2 h 53 min
-in all. The two detailed routes side by side held 46 GB, so a machine of 48 GB needs a swap file
-in reserve (run F9 used none). With the flow stages up to date, the sign-off runs, the views, the
-chip-level trial of both levels and the own checks took 1 h 1 min in run F10. `make help` lists the targets for single stages and
+the whole sign-off of the frozen configurations. It runs outside CI. Both levels run side by side
+on half the cores each. In run E7 (release 1.2), on 14 threads: synthesis 2 min; floorplan to
+detailed route 1 h 54 min (A) and 1 h 43 min (B) on 7 threads each; the hold ECO 17 min (A) and
+11 min (B); the ECO `refresh` 1 h 21 min (A) and 3 h 11 min (B); then the whole sign-off run of
+each ECO configuration, the views, the chip-level trial and the own checks, about 1 h after each level's ECO stage;
+6 h 21 min in all. The machine's memory in use read 44 GB of 47 GB twice during the two detailed
+routes of run E7, with a 16 GB swap file in reserve, which was not used at either reading. `make help` lists the targets for single stages and
 checks, each for `REV=a` or `REV=b`.
 
 The ECO (`make eco`) times the routed database with its extracted parasitics and the port budgets
@@ -337,40 +357,50 @@ inside the routed trial top against the models.
 
 ## Open
 
-Release 1.1 is signed off: both levels pass sign-off, the own checks and the chip-level trial in
-run F10. Release 1.2 is open:
+Release 1.2 (run E7) signs off revision A's ECO'd level. Open:
 
-- Revision A's ECO configuration passes sign-off in run E6, a development run. Revision B's ECO
-  stage did not finish its route in runs E3 to E6 (in E6 the attempts over every touched net left
-  70, 42 and 2 violations in the staging buffer, and those over the nets of the markers alone, among
-  fixed wires, made things worse), so its rows in signoff/pending keep run E2's figures. The
-  route's rule for a window attempt with markers is the open question: in revision B every touched
-  net routed again converged and the markers' nets alone did not, in revision A the reverse was
-  quicker.
+- Revision B's ECO configuration, two items in signoff/pending (run E7):
+  - signal slew at SS over 320 ps on 24 pins, worst 367.9 ps, on the staging banks'
+    `stored_region_quarter` QN nets, which the new quarter compare loads without a buffer of its
+    own: the ECO buffers a single new load only where the old path's slack is low, and repairs no
+    slew after its route. In revision A the same nets reach 297.2 ps.
+  - 5 routing markers (M2 corner spacing, M4 end-of-line) at four touched nets of the staging
+    buffer, each within 0.06 um of an edge of the tiles of the ECO's check of the whole block,
+    which sets such markers aside as the checker's own false markers (about 800 a check), and so
+    sets these real ones aside too. A second check on tiles shifted by half a tile would tell a
+    real marker, found in both, from a false one.
+- The ECO route repeats an attempt whose nets, windows and held wires equal the last one's, since
+  the router repeats itself on one input (run E7, revision B: attempt 3 repeated attempt 2, 35
+  minutes); the windows widen only when the markers' nets repeat. The router's iterations run to
+  the 30th while the count of markers stands (revision A's first attempt: 21 at the 7th and at the
+  30th iteration).
+- `make signoff`'s own sign-off step of revision B's ECO configuration in run E7 ran with run E2's
+  rows still in signoff/pending, which the run replaced, so its verdict is SIGNOFF FAIL on those
+  rows (`equiv`, `lvs` and `slack` failed only because nothing failed under them); the whole run
+  with the release commit's pending list is SIGNOFF OPEN with the two items open and 28 checks passed.
+- The whole sign-off of the frozen configurations was not part of run E7 (`SIGNOFF_FROZEN` unset);
+  the ECO's start figures come from a sign-off run of the eco variant with `--only
+  parasitics,slack,electrical,corners,clocks,ir`. Run E7's frozen layouts differ in detail from
+  release 1.1's (Rebuilds).
+- Setup WNS in the ECO session after the edits reads -1,640.8 ps (A) and -1,989.6 ps (B), while
+  the 686 endpoints that the edits reach read +19.5 and +19.8 ps and sign-off of the final
+  database meets setup; the cause is not found.
+- `scripts/trial_timing.py` prints release 1.1's block hold (+10.2 and +10.0 ps) as the reference of
+  the flat hold between the block's registers; on the ECO'd design of run E7 sign-off reads +8.7 ps
+  (A), equal to the flat figure, and +4.2 ps (B). The line is information only; no check reads it.
 - The bench's prediction of a discard takes effect one cycle before the RTL's; the directed case
   for a resolved branch new at the head sets its prediction for a pick in the discard cycle itself.
-- The release run of release 1.2, one `make signoff` of one commit from an empty build folder
-  followed by `signoff run signoff/pombal_btb_revX_refresh.toml --release`, has not been made;
-  runs E1 and E2 ran the ECO on run F10's build.
-- `scripts/signoff.sh`'s new steps (the patched synthesis, the ECO stage, the ECO configurations'
-  sign-off and the ECO'd design's views) ran one by one in runs E1 to E6, not as one `make signoff`;
-  on revision A the views, the trial and the own checks ran on run E6's ECO'd design, on revision
-  B last on run E2's, and `make check-layout` has not been run with both levels ECO'd (run E6 ran
-  its two scripts on A's ECO'd database beside B's database before the ECO).
 - `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
   lines), and `flow/refresh_route.py` repeats the start of `flow/eco_route.py`'s main (about 12
   lines), since the frozen flow's scripts stay unchanged so that make rebuilds release 1.1's
-  database as stated in Rebuilds.
-- The route's full-block check passes over a marker that lies within 0.06 um of a check tile's
-  edge (a band of about 6% of each axis), real or false; sign-off's routing check, which leaves out
-  only the checker's false markers, judges the final database.
+  flow as stated in Rebuilds.
 - The patched bench's prediction of write-back grants follows the demand reads that it predicts,
   not the target-quarter reads, and its directed tests keep resolved branches out of quarters that
   steering reads meanwhile; a counter wrap is checked by the reference model only; the hold for a
   read of another region of the same set, a cancelled read's hold and a discard skipped for a read
   in flight into the bank are not exercised.
 
-These are the limits of what was run and the weaknesses known of release 1.1:
+These are the limits of what was run and the weaknesses known of releases 1.1 and 1.2:
 
 - The kit ships `fakeram_256x64` without layout and with one typical Liberty view. The SRAMs are
   empty cells in the GDS (the view's GDS check waives their layout by name), LVS and DRC take them
