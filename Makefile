@@ -43,7 +43,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pombal_btb_rev$(REV)/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: refresh-tree refresh-synth eco-refresh refresh-stage refresh-image refresh-equiv-netlist check-synth-equiv check-eco-wires-removed help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
+.PHONY: help model cases bench function early ci mutant-proofs synth floorplan place place-database place-resized cts grt route finish eco views signoff scan-shift reset-sim check-layout clock-report place-images run-images cell-count \
 	check-floorplan check-boundary check-boundary-negative integration-trial trial-tests trial-timing compare-builds compare-builds-negative check-eco-wires check-eco-wires-negative clean-flow check-models views-tests
 
 help:
@@ -59,18 +59,9 @@ help:
 	@echo "make place-database [REV=a|b]          placement without its report"
 	@echo "make cts|grt|route|finish [REV=a|b]    clock tree, global route, detailed route, GDS"
 	@echo "make eco [REV=a|b]                     Vt swaps and hold delay cells on the routed database, final report and GDS"
-	@echo "make refresh-tree                      the patched copy of the frozen tree (eco/refresh.patch) under build/refresh"
-	@echo "make refresh-synth                     synthesis of the patched copy with the frozen settings"
-	@echo "make eco-refresh [REV=a|b]             the ECO refresh on the eco variant's database, final report and GDS"
-	@echo "make refresh-stage [REV=a|b]           the ECO refresh alone, from the databases as they stand"
-	@echo "make refresh-image RUN=e7 [REV=a|b]    picture of the ECO'd level, added cells highlighted, in runs/images"
-	@echo "make check-eco-wires-removed [REV=a|b] the ECO-wire check's list of removed nets on bad lists"
-	@echo "make check-synth-equiv                 the equivalence netlist's generator on good and bad inputs"
-	@echo "make refresh-equiv-netlist [REV=a|b]   the netlist that the ECO configuration's equiv check compares with"
 	@echo "make check-eco-wires [REV=a|b]         wires of the nets that the hold ECO left alone, before and after it"
 	@echo "make check-eco-wires-negative          check-eco-wires on bad copies of the ECO's database, each must fail"
 	@echo "make views [REV=a|b]                   GDS, LEF, Liberty, netlist, SPEF, SDC and pins in build/views"
-	@echo "                                       (views and own checks take the ECO'd design; FINAL_VARIANT=eco the frozen one)"
 	@echo "make check-models [REV=a|b]            each timing model against the block's own timing"
 	@echo "make views-tests [REV=a|b]             the view checks on bad inputs"
 	@echo "make integration-trial [REV=a|b]       a chip-level top with the abstract, routed and checked"
@@ -196,75 +187,8 @@ check-eco-wires-negative:
 		--after $(ECO_RESULTS)/6_1_fill.odb --nets $(ECO_RESULTS)/6_0_eco_nets.txt \
 		--out build/eco_negative
 
-# The ECO `refresh` on the frozen design: eco/refresh.patch applied to a copy of the frozen tree
-# under build/refresh (RTL, bench, model and cases), the copy's synthesis with the frozen settings,
-# and the netlist edits of eco/refresh_edits.tcl carried into each revision's final database as the
-# eco variant leaves it, in a variant of its own.
-REFRESH_DIR := $(CURDIR)/build/refresh
-REFRESH_SYNTH_RESULTS := $(REFRESH_DIR)/synth/results/asap7/pombal_btb_reva/refresh
-REFRESH_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/refresh
-ORFS_REFRESH := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rev$(REV).mk \
-	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=refresh NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
-
-refresh-tree:
-	scripts/refresh_tree.sh build/refresh
-
-# both revisions take the one synthesis of the patched RTL, as they take the frozen one
-refresh-synth: refresh-tree
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/reva.mk \
-		WORK_HOME=$(REFRESH_DIR)/synth FLOW_VARIANT=refresh NUM_CORES=$(NUM_CORES) \
-		RTL_DIR=$(REFRESH_DIR)/tree/rtl $(FLOW_ARGS) synth
-
-eco-refresh: eco refresh-synth
-	$(MAKE) --no-print-directory refresh-stage
-
-# the ECO stage alone, on the eco variant's database and the patched synthesis as they stand
-refresh-stage:
-	$(MAKE) --no-print-directory $(REFRESH_RESULTS)/6_final.gds
-
-$(REFRESH_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
-		flow/refresh_eco.tcl eco/refresh_edits.tcl eco/refresh_pin_conflicts.py flow/scan_procs.tcl flow/eco_route.py \
-		flow/refresh_route.py flow/route_check.py
-	rm -rf $(REFRESH_RESULTS)
-	mkdir -p $(REFRESH_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(REFRESH_RESULTS)/6_0_refresh_in.odb
-	cp $(ECO_RESULTS)/6_final.spef $(REFRESH_RESULTS)/6_0_refresh_in.spef
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(REFRESH_RESULTS)/6_0_refresh_in.sdc
-	cp $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/clock_period.txt \
-		$(REFRESH_RESULTS)/
-	$(ORFS_REFRESH) run RUN_SCRIPT=$(CURDIR)/flow/refresh_eco.tcl RUN_LOG_NAME_STEM=6_0_refresh \
-		REFRESH_SYNTH_NETLIST=$(REFRESH_SYNTH_RESULTS)/1_2_yosys.v
-	openroad -python -exit -no_splash scripts/check_eco_wires.py --before $(REFRESH_RESULTS)/6_0_refresh_in.odb \
-		--after $(REFRESH_RESULTS)/6_1_fill.odb --nets $(REFRESH_RESULTS)/6_0_eco_nets.txt \
-		--routed-list $(REFRESH_RESULTS)/6_0_eco_routed_list.txt --removed $(REFRESH_RESULTS)/6_0_refresh_removed_nets.txt
-	$(ORFS_REFRESH) do-6_report do-gds
-	$(MAKE) --no-print-directory refresh-equiv-netlist
-
-# picture of the ECO'd level with the cells that the ECO added highlighted, for a run record:
-# make refresh-image REV=a RUN=e7 (needs ImageMagick's convert)
-refresh-image:
-	ODB_FILE=$(REFRESH_RESULTS)/6_final.odb START_CELLS=$(REFRESH_RESULTS)/6_0_refresh_start_cells.txt \
-		IMAGE_FILE=$(REFRESH_RESULTS)/refresh.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -gui flow/refresh_image.tcl
-	convert $(REFRESH_RESULTS)/refresh.png -resize 1000x -colors 64 PNG8:runs/images/$(RUN)_rev$(REV)_refresh.png
-
-# the netlist that the ECO configuration's equiv check takes as files.synth: the patched synthesis
-# with the modules of unchanged RTL files as the frozen synthesis maps them
-refresh-equiv-netlist:
-	python3 scripts/refresh_synth_equiv.py $(FLOW_RESULTS)/1_2_yosys.v $(REFRESH_SYNTH_RESULTS)/1_2_yosys.v \
-		rtl $(REFRESH_DIR)/tree/rtl $(REFRESH_RESULTS)/1_2_yosys_equiv.v
-
-# the equivalence netlist's generator on small good and bad inputs written at test time
-check-synth-equiv:
-	tests/eco/synth_equiv.sh build/eco_synth_equiv
-
-# the ECO-wire check's list of removed nets on bad lists, each must fail: make eco-refresh first
-check-eco-wires-removed:
-	tests/eco/removed.sh $(REFRESH_RESULTS) $(CURDIR)/build/eco_removed/rev$(REV)
-
-# The design that the hand-off views and the own checks take: release 1.2's, after the ECO
-# `refresh` (FINAL_VARIANT=eco takes release 1.1's)
-FINAL_VARIANT ?= refresh
+# The design that the hand-off views and the own checks take: the eco variant's final database
+FINAL_VARIANT ?= eco
 FINAL_RESULTS := $(FLOW_BUILD)/results/asap7/pombal_btb_rev$(REV)/$(FINAL_VARIANT)
 
 # hand-off views of the final database, under build/views; VIEWS_RESULTS may name another results folder
@@ -358,7 +282,6 @@ scan-shift:
 reset-sim:
 	scripts/reset_sim.sh $(GATE_NETLIST) build/gatesim/reset_sim_rev$(REV)
 	scripts/reset_sim.sh --rtl rtl build/gatesim/reset_sim_rtl
-	$(if $(filter refresh,$(FINAL_VARIANT)),scripts/reset_sim.sh --rtl build/refresh/tree/rtl build/gatesim/reset_sim_refresh_rtl)
 
 # both levels to GDS, the whole sign-off run and the project's own checks; takes hours
 signoff:

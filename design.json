@@ -62,7 +62,8 @@
       "+test=busy",
       "+test=parity",
       "+test=review",
-      "+test=filters"
+      "+test=filters",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

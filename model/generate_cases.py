@@ -291,7 +291,7 @@ def filters_case():
     case.victim(Branch(victims[1].pc, victims[1].target, 2, 3))
     case.request(address(v, 0), expect=1)
 
-    # resolved branch written after its quarter was read
+    # resolved branches written after their quarter was read, a refresh of an installed branch
     r = BASE_REGION + 0x23
     first = Branch(branch_pc(r, 1, 0), address(r + 2, 0, 0x10), 1, 0)
     case.resolved(first)
@@ -299,7 +299,11 @@ def filters_case():
     case.resolved(Branch(branch_pc(r, 1, 1), address(r + 2, 0, 0x14), 1, 1))
     case.request(address(r, 1), expect=1)
     case.resolved(Branch(first.pc, first.target, 1, 3))
+    case.request(address(r, 1), expect=1)
     case.request(address(r, 1), expect=0)
+    case.resolved(Branch(first.pc, address(r + 2, 0, 0x1C), 2, 1))
+    case.resolved(Branch(first.pc, address(r + 2, 0, 0x20), 3, 2))
+    case.request(address(r, 1), expect=1)
     case.victim(Branch(first.pc, address(r + 2, 0, 0x18), 2, 2))
     case.request(address(r, 1), expect=1)
 

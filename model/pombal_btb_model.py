@@ -28,6 +28,7 @@ COUNTER_REGISTERS = {
     "RESOLVED": 0x02C,
     "NOT_STORED": 0x030,
     "PARITY_ERRORS": 0x034,
+    "REFRESHES": 0x038,
 }
 
 
@@ -493,18 +494,21 @@ class PombalBtbModel:
         if not branch.storable():
             self.count("NOT_STORED")
 
+        # both kinds clear the branch from the installed-tag filter and its quarter's bit; a
+        # resolved branch that found its branch held there is a refresh
         address = branch_address(branch.pc)
-        region = region_of(branch.pc)
-        quarter = quarter_of(branch.pc)
         if source == "victim":
             self.count("VICTIMS")
-            self.install_filter.invalidate(address)
-            self.request_filter.clear_quarter(region, quarter)
         else:
             self.count("RESOLVED")
-            if not self.install_filter.holds(address):
-                self.request_filter.clear_quarter(region, quarter)
+            if self.install_filter.holds(address):
+                self.count("REFRESHES")
+        self.install_filter.invalidate(address)
+        self.request_filter.clear_quarter(region_of(branch.pc), quarter_of(branch.pc))
 
+    # operations are applied to a quiet block, so a resolved branch never meets a read of its set
+    # in flight or staged entries of its quarter, and the hold-off and discard at the head of the
+    # queue have nothing to act on here
     def offer_writebacks(self, victim=None, resolved=None):
         self.writeback_queue.offer(victim, resolved)
         for source, branch in self.writeback_queue.drain():

@@ -140,9 +140,53 @@ class ScenarioTest(unittest.TestCase):
         self.resolved(BASE + 0x040, 0x9000_0040, 3, 2)
         self.assertEqual(self.request(BASE), [(0x4000_0040, 0x9000_0040, 3, 2)])
         self.resolved(BASE + 0x010, 0x9000_0000, 1, 0)
+        self.assertEqual(self.request(BASE), [(0x4000_0010, 0x9000_0000, 1, 0)])
         self.assertEqual(self.request(BASE), [])
         counters = self.model.counter_registers()
-        self.assertEqual((counters["DUPLICATES"], counters["REQUESTS_DROPPED"], counters["SET_READS"]), (1, 1, 2))
+        self.assertEqual((counters["DUPLICATES"], counters["REQUESTS_DROPPED"], counters["SET_READS"]), (2, 1, 3))
+        self.assertEqual(counters["REFRESHES"], 1)
+
+    def test_resolved_branch_refreshes_an_installed_branch(self):
+        self.resolved(BASE + 0x010, 0x9000_0000, 1, 1)
+        self.resolved(BASE + 0x020, 0x9000_0020, 2, 2)
+        self.assertEqual(self.request(BASE), [(0x4000_0010, 0x9000_0000, 1, 1), (0x4000_0020, 0x9000_0020, 2, 2)])
+        self.assertEqual(self.request(BASE), [])
+        self.resolved(BASE + 0x010, 0x9000_0100, 3, 0)
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 1)
+        self.assertFalse(self.model.install_filter.holds((BASE + 0x010) >> 2))
+        self.assertTrue(self.model.install_filter.holds((BASE + 0x020) >> 2))
+        self.assertEqual(self.request(BASE), [(0x4000_0010, 0x9000_0100, 3, 0)])
+        self.assertEqual(self.request(BASE), [])
+
+        # not held: written and clearing the bit, but no refresh
+        self.resolved(BASE + 0x030, 0x9000_0030, 1, 3)
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 1)
+        self.assertEqual(self.request(BASE), [(0x4000_0030, 0x9000_0030, 1, 3)])
+
+        # not storable: a refresh that empties the way
+        self.resolved(BASE + 0x020, 0x0001_9000_0020, 2, 2)
+        self.assertEqual(self.request(BASE), [])
+        counters = self.model.counter_registers()
+        self.assertEqual((counters["REFRESHES"], counters["NOT_STORED"], counters["RESOLVED"]), (2, 1, 5))
+        self.assertEqual((counters["REQUESTS"], counters["REQUESTS_DROPPED"], counters["DUPLICATES"]), (6, 2, 5))
+
+        # the victim removes the branch first, so the resolved branch taken with it is no refresh
+        self.model.victim_and_resolved(pack_writeback_entry(Branch(BASE + 0x030, 0x9000_0030, 1, 2)),
+                                       pack_writeback_entry(Branch(BASE + 0x030, 0x9000_0034, 2, 1)))
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 2)
+        self.assertEqual(self.request(BASE), [(0x4000_0030, 0x9000_0034, 2, 1)])
+
+    def test_refresh_counter_wraps_and_resets(self):
+        self.resolved(BASE + 0x010, 0x9000_0000, 1, 1)
+        self.request(BASE)
+        self.model.counts["REFRESHES"] = 0xFFFF_FFFF
+        self.resolved(BASE + 0x010, 0x9000_0004, 1, 2)
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 0)
+        self.request(BASE)
+        self.resolved(BASE + 0x010, 0x9000_0008, 1, 3)
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 1)
+        self.model.reset()
+        self.assertEqual(self.model.counter_registers()["REFRESHES"], 0)
 
     def test_bad_parity_is_no_hit(self):
         self.resolved(BASE + 0x010, BASE + 0x100, 1, 1)

@@ -14,6 +14,8 @@ module array_scheduler (
   input  logic        target_bank,
 
   input  logic        writeback_valid,
+  input  logic        writeback_victim,
+  input  logic        writeback_staged,
   input  logic        writeback_urgent,
   input  logic [7:0]  writeback_set,
   input  logic [11:0] writeback_way,
@@ -90,7 +92,18 @@ module array_scheduler (
   logic [2:0] stage_cancelled;
   logic [2:0][1:0] stage_quarter;
   logic [1:0] read_inflight_next;
+  logic [3:0] set_inflight;
+  logic writeback_ready;
   logic target_inflight_next;
+
+  // A resolved branch at the head of the queue takes part only when no read of its set is in
+  // flight and no staging bank holds entries of its quarter, so that no word of the branch read
+  // before its write is installed after it; the staging buffer discards such entries meanwhile.
+  for (genvar stage = 0; stage < 4; stage++) begin : set_reads
+    assign set_inflight[stage] = stage_lookup[stage] && stage_region_quarter[stage][7:0] == writeback_set;
+  end
+
+  assign writeback_ready = writeback_valid && (writeback_victim || (set_inflight == '0 && !writeback_staged));
 
   // priority: table clear, waited array access, demand read, full write-back queue,
   // target-quarter read, write-back, array access
@@ -99,11 +112,11 @@ module array_scheduler (
   assign open_demand = !clearing && !escalated;
   assign demand_grant = open_demand && demand_valid;
   assign open_writeback_urgent = open_demand && !demand_valid;
-  assign open_target = open_writeback_urgent && !(writeback_valid && writeback_urgent);
+  assign open_target = open_writeback_urgent && !(writeback_ready && writeback_urgent);
   assign target_grant = open_target && target_request;
   assign open_writeback = open_target && !target_request;
-  assign writeback_grant = (open_writeback_urgent && writeback_valid && writeback_urgent) || (open_writeback && writeback_valid);
-  assign open_array = open_writeback && !writeback_valid;
+  assign writeback_grant = (open_writeback_urgent && writeback_ready && writeback_urgent) || (open_writeback && writeback_ready);
+  assign open_array = open_writeback && !writeback_ready;
   assign array_grant = (!clearing && escalated) || (open_array && array_pending);
 
   assign read_grant = demand_grant || target_grant;

@@ -33,7 +33,8 @@ module control_registers (
   input  logic [1:0]  count_install,
   input  logic [3:0]  count_duplicate,
   input  logic [3:0]  count_discard,
-  input  logic [3:0]  count_parity_error
+  input  logic [3:0]  count_parity_error,
+  input  logic        count_refresh
 );
 
   typedef enum logic [1:0] {
@@ -55,12 +56,13 @@ module control_registers (
   localparam logic [11:0] RESOLVED = 12'h02C;
   localparam logic [11:0] NOT_STORED = 12'h030;
   localparam logic [11:0] PARITY_ERRORS = 12'h034;
+  localparam logic [11:0] REFRESHES = 12'h038;
   localparam logic [11:0] ARRAY_INDEX = 12'h040;
   localparam logic [11:0] ARRAY_DATA_LOW = 12'h044;
   localparam logic [11:0] ARRAY_DATA_HIGH = 12'h048;
   localparam logic [11:0] ARRAY_COMMAND = 12'h04C;
 
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
 
   logic request_sync;
   state_type state;
@@ -101,6 +103,7 @@ module control_registers (
       RESOLVED: read_value = counter[7];
       NOT_STORED: read_value = counter[8];
       PARITY_ERRORS: read_value = counter[9];
+      REFRESHES: read_value = counter[10];
       ARRAY_INDEX: read_value = {20'b0, array_way, array_set};
       ARRAY_DATA_LOW: read_value = array_write_data[31:0];
       ARRAY_DATA_HIGH: read_value = array_write_data[63:32];
@@ -219,6 +222,7 @@ module control_registers (
       increment[7] <= {3'b0, count_resolved};
       increment[8] <= {3'b0, count_not_stored};
       increment[9] <= count_parity_error;
+      increment[10] <= {3'b0, count_refresh};
     end
   end
 

@@ -15,7 +15,6 @@ module install_filter #(
   input  logic [45:0]      insert1_address,
 
   input  logic             probe_grant,
-  input  logic             probe_victim,
   input  logic [45:0]      probe_address,
   output logic             probe_hit
 );
@@ -37,14 +36,14 @@ module install_filter #(
   logic [11:0][1:0] lane_offset_match;
   logic [1:0] lane_region_match;
   logic [1:0] lane_probe_match;
-  logic victim_clear;
+  logic write_clear;
   logic [45:0] even_address;
   logic [45:0] odd_address;
   logic even_probe_match;
   logic odd_probe_match;
   logic [DEPTH-1:0] victim_match;
 
-  // a victim's clear is registered and taken out of the valid bits in the next cycle, while the
+  // a write-back's clear is registered and taken out of the valid bits in the next cycle, while the
   // lookups and probes see the held entries, so that the late grant reaches a register directly
   assign held = valid & ~victim_pending;
 
@@ -65,7 +64,7 @@ module install_filter #(
     assign lookup_hit[slot] = (|(region_match & offset_match[slot])) || (|(lane_region_match & lane_offset_match[slot]));
   end
 
-  // probe by a write-back, and victim clear
+  // probe by a write-back, and the clear by a write-back of either kind
   for (genvar entry = 0; entry < DEPTH; entry++) begin : probes
     assign probe_match[entry] = held[entry] && address[entry] == probe_address;
   end
@@ -73,7 +72,7 @@ module install_filter #(
   assign lane_probe_match[0] = insert0_valid && insert0_address == probe_address;
   assign lane_probe_match[1] = insert1_valid && insert1_address == probe_address;
   assign probe_hit = (|probe_match) || (|lane_probe_match);
-  assign victim_clear = probe_grant && probe_victim;
+  assign write_clear = probe_grant;
 
   // round robin fill, lane 0 at the pointer and lane 1 after it
   assign pointer_plus_one = (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -92,7 +91,7 @@ module install_filter #(
 
   // installed entries are written from the install port registers, a cycle after the pick, to keep
   // this fan-out off the pick loop. The lookups and the probe also compare the port registers, and a
-  // victim granted in that cycle clears the new entries with the held ones, so the filter acts as if
+  // write-back granted in that cycle clears the new entries with the held ones, so the filter acts as if
   // filled at the pick.
   assign even_probe_match = pointer[0] ? lane_probe_match[1] : lane_probe_match[0];
   assign odd_probe_match = pointer[0] ? lane_probe_match[0] : lane_probe_match[1];
@@ -121,7 +120,7 @@ module install_filter #(
       victim_pending <= '0;
     end else begin
       valid <= write_select | held;
-      victim_pending <= victim_clear ? victim_match : '0;
+      victim_pending <= write_clear ? victim_match : '0;
     end
   end
 

@@ -74,6 +74,7 @@ module pombal_btb #(
   logic [3:0] count_duplicate;
   logic [3:0] count_discard;
   logic [3:0] count_parity_error;
+  logic count_refresh;
 
   logic demand_valid;
   logic [37:0] demand_region_quarter;
@@ -102,6 +103,9 @@ module pombal_btb #(
   logic writeback_grant;
   logic writeback_block;
   logic writeback_filter_hit;
+  logic writeback_resolved;
+  logic writeback_staged;
+  logic writeback_head_loaded;
 
   logic read_grant;
   logic read_bank;
@@ -221,8 +225,12 @@ module pombal_btb #(
     .count_install(count_install),
     .count_duplicate(count_duplicate),
     .count_discard(count_discard),
-    .count_parity_error(count_parity_error)
+    .count_parity_error(count_parity_error),
+    .count_refresh(count_refresh)
   );
+
+  // a resolved branch's write that finds its branch held in the installed-tag filter
+  assign count_refresh = count_resolved && writeback_filter_hit;
 
   request_filter request_filter (
     .clock(clk),
@@ -248,8 +256,6 @@ module pombal_btb #(
     .discard_entry(discard_entry),
     .discard_quarter(discard_quarter),
     .writeback_grant(writeback_grant),
-    .writeback_victim(writeback_victim),
-    .writeback_filter_hit(writeback_filter_hit),
     .writeback_region_quarter(writeback_address[45:8]),
     .context_entry(context_entry),
     .context_mask(context_mask),
@@ -291,6 +297,8 @@ module pombal_btb #(
     .target_entry(target_entry),
     .target_bank(target_bank),
     .writeback_valid(writeback_valid),
+    .writeback_victim(writeback_victim),
+    .writeback_staged(writeback_staged),
     .writeback_urgent(writeback_urgent),
     .writeback_set(writeback_set),
     .writeback_way(writeback_way),
@@ -377,7 +385,6 @@ module pombal_btb #(
     .insert1_valid(inst1_valid),
     .insert1_address(inst1_entry[79:34]),
     .probe_grant(writeback_grant),
-    .probe_victim(writeback_victim),
     .probe_address(writeback_address),
     .probe_hit(writeback_filter_hit)
   );
@@ -399,6 +406,10 @@ module pombal_btb #(
     .read_demand(demand_grant),
     .read_inflight(read_inflight),
     .allocate_entry(allocate_entry),
+    .writeback_resolved(writeback_resolved),
+    .writeback_region_quarter(writeback_address[45:8]),
+    .writeback_head_loaded(writeback_head_loaded),
+    .writeback_staged(writeback_staged),
     .picked_level(picked_level),
     .picked_slot(picked_slot),
     .emptied(emptied),
@@ -440,6 +451,8 @@ module pombal_btb #(
     .count_install(count_install)
   );
 
+  assign writeback_resolved = writeback_valid && !writeback_victim;
+
   writeback_queue writeback_queue (
     .clock(clk),
     .reset_n(reset_n),
@@ -459,6 +472,7 @@ module pombal_btb #(
     .writeback_data(writeback_data),
     .writeback_address(writeback_address),
     .writeback_victim(writeback_victim),
+    .head_loaded(writeback_head_loaded),
     .writeback_grant(writeback_grant),
     .count_victim(count_victim),
     .count_resolved(count_resolved),

@@ -25,8 +25,6 @@ module request_filter (
   input  logic [15:0] discard_entry,
   input  logic [1:0]  discard_quarter,
   input  logic        writeback_grant,
-  input  logic        writeback_victim,
-  input  logic        writeback_filter_hit,
   input  logic [37:0] writeback_region_quarter,
 
   input  logic [15:0] context_entry,
@@ -112,8 +110,8 @@ module request_filter (
   assign demand_entry = region_held ? region_hit : pointer;
   assign allocate_entry = (demand_valid && !region_held) ? pointer : '0;
 
-  // quarter bits set by reads and cleared by cancels, discards and write-backs
-  assign writeback_clear = writeback_grant && (writeback_victim || !writeback_filter_hit);
+  // quarter bits set by reads and cleared by cancels, discards and write-backs of either kind
+  assign writeback_clear = writeback_grant;
 
   assign target_quarter_bit = 4'd1 << target_quarter;
   assign cancel_quarter_bit = 4'd1 << cancel_quarter;

@@ -18,6 +18,11 @@ module staging_buffer (
   input  logic [1:0]             read_inflight,
   input  logic [15:0]            allocate_entry,
 
+  input  logic                   writeback_resolved,
+  input  logic [37:0]            writeback_region_quarter,
+  input  logic                   writeback_head_loaded,
+  output logic                   writeback_staged,
+
   input  logic [7:0]             picked_level,
   input  logic [1:0][11:0][7:0]  picked_slot,
   input  logic [1:0]             emptied,
@@ -63,6 +68,13 @@ module staging_buffer (
   logic [1:0][3:0] valid_count;
   logic [1:0][7:0] picked_in_bank;
   logic [1:0] bank_empty;
+  logic [1:0] region_match;
+  logic [1:0] staged_quarter;
+  logic [1:0] discard_next;
+  logic [1:0] discard_staged;
+  logic [1:0] match_registered;
+  logic [1:0] bank_enable;
+  logic [1:0] bank_clocked;
   logic [1:0][7:0] candidate_in_bank;
   logic [1:0][11:0] entry_candidate;
   logic [3:0] written_count;
@@ -78,6 +90,34 @@ module staging_buffer (
     high_two = ((bits[4] || bits[5]) && (bits[6] || bits[7])) || (bits[4] && bits[5]) || (bits[6] && bits[7]);
     at_least_two = ((|bits[3:0]) && (|bits[7:4])) || low_two || high_two;
   endfunction
+
+  // A resolved branch at the head of the write-back queue discards the entries staged from its
+  // quarter, in a bank with no read in flight into it, and waits for its write until no bank holds
+  // such entries. The discard is registered, so that the bank's clock gate and state start from a
+  // flip-flop, and a discarded bank is cleared as at a reset one cycle after the compare.
+  for (genvar bank = 0; bank < 2; bank++) begin : refreshes
+    assign region_match[bank] = bank_region_quarter[bank] == writeback_region_quarter;
+    assign staged_quarter[bank] = !bank_empty[bank] && region_match[bank];
+    assign discard_next[bank] = writeback_resolved && staged_quarter[bank] && !read_inflight[bank];
+    assign bank_enable[bank] = bank_write[bank] || !reset_n || discard_staged[bank];
+  end
+
+  // The wait reads the compare as registered at the last edge, so that the scheduler's grant starts
+  // from flip-flops and not from the 38-bit compare. A non-empty bank counts as holding the head's
+  // quarter while its registered compare matched, and for one cycle after the bank's clock ran or
+  // the head was loaded, since the compare of the edge before does not cover the new contents.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      discard_staged <= '0;
+      match_registered <= '0;
+    end else begin
+      discard_staged <= discard_next;
+      match_registered <= region_match;
+    end
+    bank_clocked <= bank_enable;
+  end
+
+  assign writeback_staged = |(~bank_empty & (match_registered | bank_clocked | {2{writeback_head_loaded}}));
 
   assign other_bank = !write_bank;
   assign bank_write[0] = write_valid && !write_bank;
@@ -110,6 +150,8 @@ module staging_buffer (
         for (int slot = 0; slot < 12; slot++) begin
           if (bank_write[bank]) begin
             valid_level[bank][slot] <= written_level[slot] & {8{hit[slot] && !duplicate_next[slot]}};
+          end else if (discard_staged[bank]) begin
+            valid_level[bank][slot] <= '0;
           end else begin
             valid_level[bank][slot] <= valid_level[bank][slot] & ~picked_slot[bank][slot];
           end
@@ -154,7 +196,7 @@ module staging_buffer (
         if (bank_write[bank]) begin
           bank_empty[bank] <= (hit & ~duplicate_next) == '0;
         end else begin
-          bank_empty[bank] <= emptied[bank];
+          bank_empty[bank] <= emptied[bank] || discard_staged[bank];
         end
       end
       if (write_valid) begin
@@ -171,7 +213,7 @@ module staging_buffer (
   for (genvar bank = 0; bank < 2; bank++) begin : banks
     clock_gate bank_gate (
       .clock(clock),
-      .enable(bank_write[bank] || !reset_n),
+      .enable(bank_enable[bank]),
       .test_enable(scan_en),
       .gated_clock(bank_clock[bank])
     );
@@ -198,6 +240,8 @@ module staging_buffer (
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_write[bank]) begin
           bank_entry[bank] <= write_entry & ~allocate_entry;
+        end else if (discard_staged[bank]) begin
+          bank_entry[bank] <= '0;
         end else begin
           bank_entry[bank] <= bank_entry[bank] & ~allocate_entry;
         end

@@ -19,6 +19,7 @@ module writeback_queue (
   output logic [63:0] writeback_data,
   output logic [45:0] writeback_address,
   output logic        writeback_victim,
+  output logic        head_loaded,
   input  logic        writeback_grant,
 
   output logic        count_victim,
@@ -169,6 +170,12 @@ module writeback_queue (
 
   always_ff @(posedge head_clock) begin
     head <= head_next;
+  end
+
+  // the head was loaded at the last edge, or the block was in reset: a compare registered against
+  // the head before it does not hold for this one
+  always_ff @(posedge clock) begin
+    head_loaded <= head_load || !reset_n;
   end
 
   assign writeback_valid = count != 5'd0;

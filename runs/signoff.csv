@@ -15,22 +15,6 @@ pombal_btb_reva,setup_slack_ns,0.01704
 pombal_btb_reva,synth_cells,50737
 pombal_btb_reva,timed_endpoints,38352
 pombal_btb_reva,wire_length_um,582658
-pombal_btb_reva_refresh,bench_cycles,4900
-pombal_btb_reva_refresh,bench_first_install_cycles,7
-pombal_btb_reva_refresh,bench_region_install_cycles,24
-pombal_btb_reva_refresh,cell_area_um2,9053.83
-pombal_btb_reva_refresh,core_area_um2,24768.2
-pombal_btb_reva_refresh,die_area_um2,25471.9
-pombal_btb_reva_refresh,excepted_endpoints,3300
-pombal_btb_reva_refresh,exceptions,20
-pombal_btb_reva_refresh,hold_slack_ns,0.008725
-pombal_btb_reva_refresh,max_delays_ns,11.072
-pombal_btb_reva_refresh,period_ns,1.072
-pombal_btb_reva_refresh,power_mw,70.6524
-pombal_btb_reva_refresh,setup_slack_ns,0.009426
-pombal_btb_reva_refresh,synth_cells,51357
-pombal_btb_reva_refresh,timed_endpoints,38512
-pombal_btb_reva_refresh,wire_length_um,596661
 pombal_btb_revb,bench_cycles,4835
 pombal_btb_revb,bench_first_install_cycles,7
 pombal_btb_revb,bench_region_install_cycles,24
@@ -47,19 +31,3 @@ pombal_btb_revb,setup_slack_ns,0.021761
 pombal_btb_revb,synth_cells,50737
 pombal_btb_revb,timed_endpoints,38348
 pombal_btb_revb,wire_length_um,523993
-pombal_btb_revb_refresh,bench_cycles,4900
-pombal_btb_revb_refresh,bench_first_install_cycles,7
-pombal_btb_revb_refresh,bench_region_install_cycles,24
-pombal_btb_revb_refresh,cell_area_um2,9047.66
-pombal_btb_revb_refresh,core_area_um2,23514
-pombal_btb_revb_refresh,die_area_um2,24195.9
-pombal_btb_revb_refresh,excepted_endpoints,3300
-pombal_btb_revb_refresh,exceptions,20
-pombal_btb_revb_refresh,hold_slack_ns,0.004221
-pombal_btb_revb_refresh,max_delays_ns,11.072
-pombal_btb_revb_refresh,period_ns,1.072
-pombal_btb_revb_refresh,power_mw,70.4922
-pombal_btb_revb_refresh,setup_slack_ns,0.015585
-pombal_btb_revb_refresh,synth_cells,51357
-pombal_btb_revb_refresh,timed_endpoints,38508
-pombal_btb_revb_refresh,wire_length_um,539656

@@ -66,14 +66,6 @@ signoff_function_b() {
   signoff_step "$out/signoff_b.txt" signoff/pombal_btb_revb.toml --only lock,design,bench -j 3 --out "$out/signoff_b"
 }
 
-# the patched copy of the ECO `refresh` and its bench, with the sign-off command's design and bench
-# checks on revision A's ECO configuration
-signoff_refresh_a() {
-  scripts/refresh_tree.sh build/refresh || return 1
-  signoff_step "$out/signoff_refresh_a.txt" signoff/pombal_btb_reva_refresh.toml --only lock,design,bench -j 2 \
-    --out "$out/signoff_refresh_a"
-}
-
 synth_a() {
   make synth REV=a
 }
@@ -138,8 +130,6 @@ step cases_current cases_current &
 step reset_sim_rtl reset_sim_rtl &
 step signoff_function_a signoff_function_a &
 step signoff_function_b signoff_function_b &
-step signoff_refresh_a signoff_refresh_a &
-step synth_equiv_tests tests/eco/synth_equiv.sh build/eco_synth_equiv &
 step synth_a synth_a
 
 {

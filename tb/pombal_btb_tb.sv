@@ -5,6 +5,7 @@ module pombal_btb_tb;
   localparam real WATCHDOG_NS = 200000.0;
   localparam int HISTORY_WINDOW = 1000;
   localparam int VERSIONS = 8;
+  localparam int STAGED_WINDOW = 600;
 
   // the bench relies on the design's default INSTALL_FILTER_DEPTH, the depth chosen for the
   // specification's planned size, to predict evictions from the installed-tag filter
@@ -19,6 +20,7 @@ module pombal_btb_tb;
   localparam int RUN_PARITY = 7;
   localparam int RUN_REVIEW = 8;
   localparam int RUN_FILTERS = 9;
+  localparam int RUN_REFRESH = 10;
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -32,6 +34,7 @@ module pombal_btb_tb;
   localparam logic [11:0] ADDRESS_RESOLVED = 12'h02C;
   localparam logic [11:0] ADDRESS_NOT_STORED = 12'h030;
   localparam logic [11:0] ADDRESS_PARITY_ERRORS = 12'h034;
+  localparam logic [11:0] ADDRESS_REFRESHES = 12'h038;
   localparam logic [11:0] ADDRESS_ARRAY_INDEX = 12'h040;
   localparam logic [11:0] ADDRESS_ARRAY_DATA_LOW = 12'h044;
   localparam logic [11:0] ADDRESS_ARRAY_DATA_HIGH = 12'h048;
@@ -155,6 +158,7 @@ module pombal_btb_tb;
 
   // run bookkeeping
   string       test_name;
+  string       cases_dir;
   int          selected;
   int          seed;
   int          fail_count;
@@ -178,12 +182,33 @@ module pombal_btb_tb;
   bit          requested_region [logic [35:0]];
   logic [2:0]  control_model;
 
-  // write-backs accepted and not yet granted; on a quiet block the queue grants one per cycle,
-  // the first in the cycle after it was accepted
-  logic [95:0] granted_entry [$];
-  bit          granted_victim [$];
-  int          granted_due [$];
-  int          last_due;
+  // write-backs accepted and not yet granted, in queue order, each with the first cycle in which
+  // it can be granted; one is granted per cycle, none in a cycle that grants a predicted read, and
+  // a resolved branch at the head waits while a predicted read of its set is in flight or entries
+  // of its quarter are staged, which it discards
+  logic [95:0] queued_entry [$];
+  bit          queued_victim [$];
+  int          queued_from [$];
+
+  // demand reads predicted by the model, with the entries that each stages; target-quarter reads
+  // are not followed, so directed tests keep resolved branches out of the quarters that steering
+  // reads meanwhile
+  int          read_granted [$];
+  logic [37:0] read_quarter [$];
+  logic [79:0] staged_entry [$];
+  int          staged_from [$];
+  int          staged_discard [$];
+  logic [79:0] refresh_discarded [$];
+  int          refresh_events [$];
+
+  // requests that the model has predicted and the bench has not yet seen taken
+  logic [47:0] modelled_address [$];
+  bit          modelled_read [$];
+  int          modelled_serial [$];
+  logic [79:0] modelled_entry [$];
+  int          modelled_entry_serial [$];
+  int          model_serial;
+  bit          model_tracking;
 
   // expected counters
   int expected_requests;
@@ -196,6 +221,7 @@ module pombal_btb_tb;
   int expected_resolved;
   int expected_not_stored;
   int expected_parity_errors;
+  int expected_refreshes;
   int unstorable_victims;
   int unstorable_resolved;
 
@@ -346,10 +372,19 @@ module pombal_btb_tb;
     region_pointer = 0;
     installed_pc.delete();
     installed_live.delete();
-    granted_entry.delete();
-    granted_victim.delete();
-    granted_due.delete();
-    last_due = 0;
+    queued_entry.delete();
+    queued_victim.delete();
+    queued_from.delete();
+    read_granted.delete();
+    read_quarter.delete();
+    staged_entry.delete();
+    staged_from.delete();
+    staged_discard.delete();
+    modelled_address.delete();
+    modelled_read.delete();
+    modelled_serial.delete();
+    modelled_entry.delete();
+    modelled_entry_serial.delete();
     requested_region.delete();
     control_model = 3'b111;
     expected_requests = 0;
@@ -362,6 +397,7 @@ module pombal_btb_tb;
     expected_resolved = 0;
     expected_not_stored = 0;
     expected_parity_errors = 0;
+    expected_refreshes = 0;
     unstorable_victims = 0;
     unstorable_resolved = 0;
   endfunction
@@ -401,27 +437,144 @@ module pombal_btb_tb;
       if (victim) unstorable_victims++;
       else unstorable_resolved++;
     end
-    last_due = (last_due >= cycle + 2) ? last_due + 1 : cycle + 2;
-    granted_entry.push_back(writeback);
-    granted_victim.push_back(victim);
-    granted_due.push_back(last_due);
+    queued_entry.push_back(writeback);
+    queued_victim.push_back(victim);
+    queued_from.push_back(cycle + 2);
   endfunction
 
-  // the filters see a write-back in its grant cycle g, when the install port holds the entries
-  // picked in cycle g-1, so this runs at edge g+1 after that edge's beats are recorded
+  // the filters see a write-back in its grant cycle, when the install port holds the entries
+  // picked in the cycle before, so this runs at the edge that ends the grant cycle after that
+  // edge's beats are recorded; both kinds remove the branch and clear its quarter's bit, and a
+  // resolved branch that finds it held counts a refresh
   function automatic void model_writeback_grant(input logic [95:0] writeback, input bit victim);
     logic [47:0] pc;
     int size;
     pc = pc_of(writeback);
-    if (victim) begin
-      size = installed_pc.size();
-      for (int age = 0; age < size && age < FILTER_DEPTH; age++) begin
-        if (installed_pc[size - 1 - age] == pc[47:2]) installed_live[size - 1 - age] = 1'b0;
-      end
-      region_clear_bit(pc);
-    end else if (!filter_holds(pc[47:2])) begin
-      region_clear_bit(pc);
+    if (!victim && filter_holds(pc[47:2])) begin
+      expected_refreshes++;
+      refresh_events.push_back(cycle);
     end
+    size = installed_pc.size();
+    for (int age = 0; age < size && age < FILTER_DEPTH; age++) begin
+      if (installed_pc[size - 1 - age] == pc[47:2]) installed_live[size - 1 - age] = 1'b0;
+    end
+    region_clear_bit(pc);
+  endfunction
+
+  // write-back grant of the cycle that ends at this edge
+  function automatic void writeback_cycle();
+    logic [47:0] pc;
+    bit          held;
+    bit          read_now;
+
+    // entries that a resolved head discarded in the cycle before, unless picked in it
+    for (int index = staged_entry.size() - 1; index >= 0; index--) begin
+      if ((staged_discard[index] >= 0 && staged_discard[index] < cycle) || staged_from[index] < cycle - STAGED_WINDOW) begin
+        if (staged_discard[index] >= 0) begin
+          refresh_discarded.push_back(staged_entry[index]);
+          foreach (expected_beats[beat]) begin
+            if (expected_beats[beat] == staged_entry[index]) begin
+              expected_beats.delete(beat);
+              break;
+            end
+          end
+        end
+        staged_entry.delete(index);
+        staged_from.delete(index);
+        staged_discard.delete(index);
+      end
+    end
+    while (read_granted.size() > 0 && read_granted[0] < cycle - 8) begin
+      void'(read_granted.pop_front());
+      void'(read_quarter.pop_front());
+    end
+
+    if (queued_entry.size() == 0 || queued_from[0] > cycle) return;
+    pc = pc_of(queued_entry[0]);
+    held = 1'b0;
+    read_now = 1'b0;
+    foreach (read_granted[index]) begin
+      if (read_granted[index] == cycle) read_now = 1'b1;
+      if (!queued_victim[0] && read_quarter[index][7:0] == pc[17:10] && read_granted[index] >= cycle - 4 && read_granted[index] < cycle) held = 1'b1;
+    end
+    if (!queued_victim[0]) begin
+      foreach (staged_entry[index]) begin
+        if (staged_entry[index][79:42] == pc[47:10] && staged_from[index] <= cycle) begin
+          held = 1'b1;
+          if (staged_discard[index] < 0) staged_discard[index] = cycle;
+        end
+      end
+    end
+    if (held || read_now) return;
+    model_writeback_grant(queued_entry[0], queued_victim[0]);
+    void'(queued_entry.pop_front());
+    void'(queued_victim.pop_front());
+    void'(queued_from.pop_front());
+    if (queued_from.size() > 0 && queued_from[0] <= cycle) queued_from[0] = cycle + 1;
+  endfunction
+
+  // a request taken at this edge whose demand read the model predicted is granted in the next
+  // cycle, and its entries can be picked four cycles after that
+  function automatic void track_taken_request(input logic [47:0] address);
+    int found;
+    int serial;
+    found = -1;
+    foreach (modelled_address[index]) begin
+      if (found < 0 && modelled_address[index] == address) found = index;
+    end
+    if (found < 0) return;
+    for (int index = 0; index < found; index++) begin
+      void'(modelled_address.pop_front());
+      void'(modelled_read.pop_front());
+      void'(modelled_serial.pop_front());
+    end
+    serial = modelled_serial[0];
+    if (modelled_read[0]) begin
+      read_granted.push_back(cycle + 1);
+      read_quarter.push_back(address[47:10]);
+      foreach (modelled_entry[index]) begin
+        if (modelled_entry_serial[index] == serial) begin
+          staged_entry.push_back(modelled_entry[index]);
+          staged_from.push_back(cycle + 6);
+          staged_discard.push_back(-1);
+        end
+      end
+    end
+    for (int index = modelled_entry.size() - 1; index >= 0; index--) begin
+      if (modelled_entry_serial[index] <= serial) begin
+        modelled_entry.delete(index);
+        modelled_entry_serial.delete(index);
+      end
+    end
+    void'(modelled_address.pop_front());
+    void'(modelled_read.pop_front());
+    void'(modelled_serial.pop_front());
+  endfunction
+
+  function automatic void track_request(input logic [47:0] address, input bit reads);
+    if (!model_tracking) return;
+    model_serial++;
+    modelled_address.push_back(address);
+    modelled_read.push_back(reads);
+    modelled_serial.push_back(model_serial);
+  endfunction
+
+  function automatic void track_staged(input logic [79:0] entry);
+    if (!model_tracking) return;
+    modelled_entry.push_back(entry);
+    modelled_entry_serial.push_back(model_serial);
+  endfunction
+
+  // the newest predicted request does not stage this entry after all
+  function automatic void untrack_staged(input logic [79:0] entry);
+    for (int index = modelled_entry.size() - 1; index >= 0; index--) begin
+      if (modelled_entry_serial[index] == model_serial && modelled_entry[index] == entry) begin
+        modelled_entry.delete(index);
+        modelled_entry_serial.delete(index);
+        return;
+      end
+    end
+    fail("bench: an entry to untrack is not staged by the newest predicted request");
   endfunction
 
   function automatic logic [3:0] model_read(input int index, input logic [35:0] region, input int quarter);
@@ -456,10 +609,12 @@ module pombal_btb_tb;
     logic [3:0]  pending;
     int          index;
     int          quarter;
+    int          first;
     region = address[47:12];
     index = region_find(region);
     if (index >= 0 && region_mask[index][address[11:10]] && control_model[1]) begin
       expected_dropped++;
+      track_request(address, 1'b0);
       return;
     end
     if (index < 0) begin
@@ -469,7 +624,10 @@ module pombal_btb_tb;
       region_tag[index] = region;
       region_mask[index] = 4'h0;
     end
+    first = expected_beats.size();
     targets = model_read(index, region, int'(address[11:10]));
+    track_request(address, 1'b1);
+    for (int beat = first; beat < expected_beats.size(); beat++) track_staged(expected_beats[beat]);
     pending = targets & ~region_mask[index];
     while (pending != 4'h0) begin
       quarter = pending[0] ? 0 : pending[1] ? 1 : pending[2] ? 2 : 3;
@@ -503,6 +661,14 @@ module pombal_btb_tb;
   endfunction
 
   function automatic void record_beat(input logic [79:0] entry, input bit lane);
+    foreach (staged_entry[index]) begin
+      if (staged_entry[index] == entry && staged_from[index] < cycle) begin
+        staged_entry.delete(index);
+        staged_from.delete(index);
+        staged_discard.delete(index);
+        break;
+      end
+    end
     beat_entry.push_back(entry);
     beat_cycle.push_back(cycle);
     beat_lane.push_back(lane);
@@ -739,15 +905,11 @@ module pombal_btb_tb;
     end else begin
       if (inst0_valid === 1'b1) record_beat(inst0_entry, 1'b0);
       if (inst1_valid === 1'b1) record_beat(inst1_entry, 1'b1);
-      while (granted_due.size() > 0 && granted_due[0] <= cycle) begin
-        model_writeback_grant(granted_entry[0], granted_victim[0]);
-        void'(granted_entry.pop_front());
-        void'(granted_victim.pop_front());
-        void'(granted_due.pop_front());
-      end
+      writeback_cycle();
       if (req_valid === 1'b1 && req_ready === 1'b1) begin
         expected_requests++;
         requested_region[req_addr[47:12]] = 1'b1;
+        track_taken_request(req_addr);
       end
       if (req_valid === 1'b1 && req_ready !== 1'b1) ready_low_count++;
       if (vic_valid === 1'b1 && vic_ready === 1'b1) begin
@@ -1068,6 +1230,7 @@ module pombal_btb_tb;
     apb_expect(label, ADDRESS_DUPLICATES, expected_duplicates, '1);
     apb_expect(label, ADDRESS_DISCARDS, expected_discards, '1);
     apb_expect(label, ADDRESS_PARITY_ERRORS, expected_parity_errors, '1);
+    apb_expect(label, ADDRESS_REFRESHES, expected_refreshes, '1);
     check_writeback_counters(label);
   endtask
 
@@ -1424,6 +1587,12 @@ module pombal_btb_tb;
     apb_expect("workload", ADDRESS_INSTALLS, expected_installs, '1);
     check_writeback_counters("workload");
 
+    // the workload's requests are not modelled, so the grant prediction sees none of their reads
+    // and its refresh count is not exact; only the resolved writes bound the register
+    apb_read(ADDRESS_REFRESHES, bits);
+    $display("workload: REFRESHES %0d, %0d predicted without the reads", bits, expected_refreshes);
+    if (int'(bits) > expected_resolved) fail($sformatf("workload: REFRESHES %0d exceeds the %0d resolved writes", bits, expected_resolved));
+
     $display("workload: %0d requests, %0d installs, %0d victims and %0d resolved branches taken", expected_requests, expected_installs, victims_accepted, resolved_accepted);
     $display("FIGURE first_install_cycles %0d", first_install_cycles);
     $display("FIGURE region_install_cycles %0d", region_install_cycles);
@@ -1444,8 +1613,8 @@ module pombal_btb_tb;
     int           operations;
     int           count;
     int           first;
-    stimulus_path = {"tests/cases/", name, ".stim.hex"};
-    expected_path = {"tests/cases/", name, ".expect.hex"};
+    stimulus_path = {cases_dir, "/", name, ".stim.hex"};
+    expected_path = {cases_dir, "/", name, ".expect.hex"};
     handle = $fopen(stimulus_path, "r");
     if (handle == 0) begin
       fail($sformatf("case %s: %s cannot be read", name, stimulus_path));
@@ -1846,8 +2015,8 @@ module pombal_btb_tb;
 
   // APB registers and array access
   task automatic run_apb();
-    logic [11:0] unmapped [9];
-    logic [11:0] counters [10];
+    logic [11:0] unmapped [8];
+    logic [11:0] counters [11];
     logic [35:0] region;
     logic [47:0] pc;
     logic [95:0] entry;
@@ -1860,8 +2029,9 @@ module pombal_btb_tb;
     logic [31:0] bits;
     power_on_reset();
     counters = '{ADDRESS_REQUESTS, ADDRESS_REQUESTS_DROPPED, ADDRESS_SET_READS, ADDRESS_INSTALLS, ADDRESS_DUPLICATES,
-                 ADDRESS_DISCARDS, ADDRESS_VICTIMS, ADDRESS_RESOLVED, ADDRESS_NOT_STORED, ADDRESS_PARITY_ERRORS};
-    unmapped = '{12'h008, 12'h00C, 12'h038, 12'h03C, 12'h050, 12'h080, 12'h100, 12'h400, 12'hFFC};
+                 ADDRESS_DISCARDS, ADDRESS_VICTIMS, ADDRESS_RESOLVED, ADDRESS_NOT_STORED, ADDRESS_PARITY_ERRORS,
+                 ADDRESS_REFRESHES};
+    unmapped = '{12'h008, 12'h00C, 12'h03C, 12'h050, 12'h080, 12'h100, 12'h400, 12'hFFC};
 
     // reset values
     apb_expect("reset value", ADDRESS_CONTROL, 32'h7, '1);
@@ -1979,6 +2149,7 @@ module pombal_btb_tb;
     expected_resolved = 0;
     expected_not_stored = 0;
     expected_parity_errors = 0;
+    expected_refreshes = 0;
     unstorable_victims = 0;
     unstorable_resolved = 0;
 
@@ -2767,7 +2938,7 @@ module pombal_btb_tb;
     pc = pc_at_way(region, 2, 6);
     send_writeback(branch(pc, quarter_target(pc, 0), 2'd3, 2'd0), 1'b0);
     wait_cycles(8);
-    check_request("C1: an update of an installed branch keeps its quarter read", region_address(region, 2), 30);
+    check_request("C1: an update of an installed branch refreshes it at the next request", region_address(region, 2), 30);
   endtask
 
   task automatic review_staged_duplicate_victim();
@@ -2817,8 +2988,11 @@ module pombal_btb_tb;
     send_request(region_address(region, 0));
     wait_cycles(30);
     check_beats("C2: first read with bank 6 busy", first);
+
+    // a victim clears the bit without touching staging; a resolved branch of the quarter would
+    // discard the waiting branch, which the refresh run covers
     pc = pc_with_bank(region, 0, 4);
-    send_writeback(branch(pc, outside_target(pc), 2'd2, 2'd1), 1'b0);
+    send_writeback(branch(pc, outside_target(pc), 2'd2, 2'd1), 1'b1);
     wait_cycles(8);
     expected_beats.delete();
     expect_request(region_address(region, 0));
@@ -3181,6 +3355,988 @@ module pombal_btb_tb;
     filter_victim_walk();
   endtask
 
+  // refresh of installed branches by resolved branches
+
+  function automatic logic [47:0] refreshed_target(input logic [47:0] pc);
+    return {pc[47:22], ~pc[21], pc[20:2] ^ 19'h1_5A5A, 2'b00};
+  endfunction
+
+  function automatic logic [95:0] old_word(input logic [47:0] pc);
+    return branch(pc, outside_target(pc), 2'd1, 2'd0);
+  endfunction
+
+  function automatic logic [95:0] new_word(input logic [47:0] pc);
+    return branch(pc, refreshed_target(pc), 2'd2, 2'd3);
+  endfunction
+
+  function automatic int count_entry_beats(input int first, input logic [79:0] entry);
+    int count;
+    count = 0;
+    for (int index = first; index < beat_entry.size(); index++) begin
+      if (beat_entry[index] == entry) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit was_discarded(input logic [79:0] entry);
+    foreach (refresh_discarded[index]) begin
+      if (refresh_discarded[index] == entry) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // one installed beat of the entry, taken at the given edge
+  function automatic void expect_one_beat(input string label, input int first, input logic [79:0] entry, input int edge_index);
+    int count;
+    count = count_entry_beats(first, entry);
+    if (count != 1) begin
+      fail($sformatf("%s: %h installed %0d times, once expected", label, entry, count));
+      return;
+    end
+    for (int index = first; index < beat_entry.size(); index++) begin
+      if (beat_entry[index] == entry && beat_cycle[index] != edge_index) begin
+        fail($sformatf("%s: %h taken at edge %0d, %0d expected", label, entry, beat_cycle[index], edge_index));
+      end
+    end
+  endfunction
+
+  // the bench's own refresh prediction is checked against the rule of each case before the
+  // register is compared with it
+  task automatic expect_refreshes(input string label, input int refreshes_before, input int added);
+    if (expected_refreshes - refreshes_before != added) begin
+      fail($sformatf("bench: %s: %0d refreshes predicted, %0d stated", label, expected_refreshes - refreshes_before, added));
+    end
+    apb_expect(label, ADDRESS_REFRESHES, expected_refreshes, '1);
+  endtask
+
+  // transfers at edges relative to a base edge; a request marked so is given to the model at the
+  // falling edge before its own edge, after the write-backs taken before it
+  logic [47:0] plan_request [$];
+  int          plan_request_at [$];
+  bit          plan_request_model [$];
+  logic [95:0] plan_resolved [$];
+  int          plan_resolved_at [$];
+  logic [95:0] plan_victim [$];
+  int          plan_victim_at [$];
+  logic [7:0]  plan_busy [$];
+  int          plan_busy_at [$];
+
+  function automatic void plan_request_edge(input logic [47:0] address, input int at, input bit model);
+    plan_request.push_back(address);
+    plan_request_at.push_back(at);
+    plan_request_model.push_back(model);
+  endfunction
+
+  function automatic void plan_resolved_edge(input logic [95:0] entry, input int at);
+    plan_resolved.push_back(entry);
+    plan_resolved_at.push_back(at);
+  endfunction
+
+  function automatic void plan_victim_edge(input logic [95:0] entry, input int at);
+    plan_victim.push_back(entry);
+    plan_victim_at.push_back(at);
+  endfunction
+
+  // l1_busy takes the value at the edge and keeps it after the plan
+  function automatic void plan_busy_edge(input logic [7:0] busy, input int at);
+    plan_busy.push_back(busy);
+    plan_busy_at.push_back(at);
+  endfunction
+
+  task automatic run_plan(output int base);
+    int low;
+    int high;
+    low = 0;
+    high = 0;
+    foreach (plan_request_at[index]) begin
+      if (plan_request_at[index] < low) low = plan_request_at[index];
+      if (plan_request_at[index] > high) high = plan_request_at[index];
+    end
+    foreach (plan_resolved_at[index]) begin
+      if (plan_resolved_at[index] < low) low = plan_resolved_at[index];
+      if (plan_resolved_at[index] > high) high = plan_resolved_at[index];
+    end
+    foreach (plan_victim_at[index]) begin
+      if (plan_victim_at[index] < low) low = plan_victim_at[index];
+      if (plan_victim_at[index] > high) high = plan_victim_at[index];
+    end
+    foreach (plan_busy_at[index]) begin
+      if (plan_busy_at[index] < low) low = plan_busy_at[index];
+      if (plan_busy_at[index] > high) high = plan_busy_at[index];
+    end
+    @(negedge clk);
+    base = cycle + 1 - low;
+    for (int at = low; at <= high; at++) begin
+      req_valid = 1'b0;
+      res_valid = 1'b0;
+      vic_valid = 1'b0;
+      foreach (plan_request_at[index]) begin
+        if (plan_request_at[index] == at) begin
+          req_valid = 1'b1;
+          req_addr = plan_request[index];
+          if (plan_request_model[index]) expect_request(plan_request[index]);
+        end
+      end
+      foreach (plan_resolved_at[index]) begin
+        if (plan_resolved_at[index] == at) begin
+          res_valid = 1'b1;
+          res_entry = plan_resolved[index];
+        end
+      end
+      foreach (plan_victim_at[index]) begin
+        if (plan_victim_at[index] == at) begin
+          vic_valid = 1'b1;
+          vic_entry = plan_victim[index];
+        end
+      end
+      foreach (plan_busy_at[index]) begin
+        if (plan_busy_at[index] == at) l1_busy = plan_busy[index];
+      end
+      @(posedge clk);
+      if (req_valid && req_ready !== 1'b1) fail($sformatf("plan: request not taken at edge %0d", at));
+      if (res_valid && res_ready !== 1'b1) fail($sformatf("plan: resolved branch not taken at edge %0d", at));
+      if (vic_valid && vic_ready !== 1'b1) fail($sformatf("plan: victim not taken at edge %0d", at));
+      @(negedge clk);
+    end
+    req_valid = 1'b0;
+    res_valid = 1'b0;
+    vic_valid = 1'b0;
+    plan_request.delete();
+    plan_request_at.delete();
+    plan_request_model.delete();
+    plan_resolved.delete();
+    plan_resolved_at.delete();
+    plan_victim.delete();
+    plan_victim_at.delete();
+    plan_busy.delete();
+    plan_busy_at.delete();
+  endtask
+
+  // stale copy picked before the write: the old word read before the write reaches the first level
+  // in the write's grant cycle, where the write removes it from the port register, and the next
+  // request installs the written word; a write granted before the read is read by it. A write
+  // granted in the cycle of the request's edge clears the bit before the read sets it, so the
+  // model is given that request after its edge
+  task automatic refresh_stale_copy_picked();
+    int          offsets [10];
+    logic [35:0] region;
+    logic [47:0] pc;
+    string       label;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    bit          stale;
+    offsets = '{-3, -2, -1, 0, 1, 2, 4, 5, 6, 9};
+    foreach (offsets[step]) begin
+      label = $sformatf("stale copy, resolved branch %0d edges after the request", offsets[step]);
+      stale = offsets[step] >= -1;
+      region = scenario_region(1 + step);
+      pc = pc_at_way(region, 0, 4);
+      send_writeback(old_word(pc), 1'b0);
+      wait_cycles(8);
+      expected_beats.delete();
+      refreshes_before = expected_refreshes;
+      first = beat_entry.size();
+      if (stale) expect_request(region_address(region, 0));
+      plan_request_edge(region_address(region, 0), 0, 1'b0);
+      plan_resolved_edge(new_word(pc), offsets[step]);
+      run_plan(base);
+      if (!stale) begin
+        model_tracking = 1'b0;
+        expect_request(region_address(region, 0));
+        model_tracking = 1'b1;
+      end
+      wait_cycles(30);
+      check_beats(label, first);
+      expect_one_beat(label, first, installed(stale ? old_word(pc) : new_word(pc)), base + 7);
+      expect_refreshes(label, refreshes_before, stale ? 1 : 0);
+      first = beat_entry.size();
+      check_request({label, ", next request"}, region_address(region, 0), 30);
+      if (count_entry_beats(first, installed(new_word(pc))) != (stale ? 1 : 0)) fail($sformatf("%s: the next request installs the written word %0d times", label, count_entry_beats(first, installed(new_word(pc)))));
+    end
+    check_counters("stale copy picked before the write");
+  endtask
+
+  // stale copy held by l1_busy: the resolved branch at the head discards its quarter's staged
+  // entries, so the old word never reaches the first level and nothing is counted in DISCARDS
+  task automatic refresh_stale_copy_held();
+    int          offsets [2];
+    logic [35:0] region;
+    logic [47:0] held;
+    logic [47:0] free;
+    string       label;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    offsets = '{2, 20};
+    foreach (offsets[step]) begin
+      label = $sformatf("stale copy held by a busy bank, resolved branch %0d edges after the request", offsets[step]);
+      region = scenario_region(12 + step);
+      ways_taken = 12'h000;
+      held = pc_with_bank(region, 0, 3);
+      free = pc_with_bank(region, 0, 5);
+      send_writeback(old_word(held), 1'b0);
+      send_writeback(old_word(free), 1'b1);
+      wait_cycles(8);
+      @(negedge clk);
+      l1_busy = 8'h08;
+      expected_beats.delete();
+      refreshes_before = expected_refreshes;
+      expect_request(region_address(region, 0));
+      first = beat_entry.size();
+      plan_request_edge(region_address(region, 0), 0, 1'b0);
+      plan_resolved_edge(new_word(held), offsets[step]);
+      run_plan(base);
+      wait_cycles(30);
+      if (!was_discarded(installed(old_word(held)))) fail($sformatf("bench: %s: the held entry is not predicted discarded", label));
+      check_beats(label, first);
+      expect_one_beat(label, first, installed(old_word(free)), base + 7);
+      @(negedge clk);
+      l1_busy = 8'h00;
+      wait_cycles(20);
+      if (count_entry_beats(first, installed(old_word(held))) != 0) fail($sformatf("%s: the old word was installed after the write", label));
+      expect_refreshes(label, refreshes_before, 0);
+      first = beat_entry.size();
+      check_request({label, ", next request"}, region_address(region, 0), 30);
+      if (count_entry_beats(first, installed(new_word(held))) != 1) fail($sformatf("%s: the next request does not install the written word once", label));
+    end
+    check_counters("stale copy held by a busy bank");
+  endtask
+
+  // stale copy held by a busy bank while the resolved branch is new at the head: the branch comes
+  // alone, after the resolved port last carried a branch of the next quarter, or behind a victim
+  // of that quarter taken at its edge or the edge before, and l1_busy falls two edges before to
+  // two edges after its first cycle at the head. An old word picked up to that cycle is installed
+  // before the write, and one picked in the next cycle, in which the discard takes effect, is on
+  // the port in the write's grant cycle; both are counted as refreshes. The model drops discarded
+  // entries at the edge after the compare, so the prediction for a pick in the discard cycle is
+  // set here from the release edge. A later release never installs the old word
+  task automatic refresh_stale_copy_new_head();
+    string       arrivals [3];
+    logic [35:0] region;
+    logic [47:0] held;
+    logic [47:0] free;
+    logic [95:0] earlier;
+    string       label;
+    int          head;
+    int          release_at;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    int          step;
+    bit          picked;
+    arrivals = '{"alone", "behind a victim of its edge", "behind a victim of the edge before"};
+    step = 0;
+    for (int arrival = 0; arrival < 3; arrival++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        label = $sformatf("stale copy held, resolved branch %s, l1_busy released %0d edges from its first cycle at the head", arrivals[arrival], offset);
+        region = scenario_region(120 + step);
+        step++;
+        ways_taken = 12'h000;
+        held = pc_with_bank(region, 0, 3);
+        free = pc_with_bank(region, 0, 5);
+        earlier = old_word(pc_at_way(region, 1, 1));
+        send_writeback(old_word(held), 1'b1);
+        send_writeback(old_word(free), 1'b1);
+        send_writeback(old_word(pc_at_way(region, 1, 0)), 1'b0);
+        wait_cycles(8);
+        @(negedge clk);
+        l1_busy = 8'h08;
+        expected_beats.delete();
+        refreshes_before = expected_refreshes;
+        expect_request(region_address(region, 0));
+        first = beat_entry.size();
+        plan_request_edge(region_address(region, 0), 0, 1'b0);
+        plan_resolved_edge(new_word(held), 8);
+        if (arrival == 1) plan_victim_edge(earlier, 8);
+        if (arrival == 2) plan_victim_edge(earlier, 7);
+        head = (arrival == 1) ? 11 : 10;
+        release_at = head + offset;
+        picked = release_at <= head + 1;
+        plan_busy_edge(8'h00, release_at);
+        run_plan(base);
+        wait_cycles(30);
+
+        // a pick in the discard cycle, and the write after it
+        if (release_at == head + 1) begin
+          if (!was_discarded(installed(old_word(held)))) fail($sformatf("bench: %s: the held entry is not predicted discarded", label));
+          expected_beats.push_back(installed(old_word(held)));
+          model_writeback_grant(new_word(held), 1'b0);
+        end
+
+        check_beats(label, first);
+        expect_one_beat(label, first, installed(old_word(free)), base + 7);
+        if (picked) begin
+          expect_one_beat(label, first, installed(old_word(held)), base + release_at + 1);
+        end else begin
+          if (!was_discarded(installed(old_word(held)))) fail($sformatf("bench: %s: the held entry is not predicted discarded", label));
+          if (count_entry_beats(first, installed(old_word(held))) != 0) fail($sformatf("%s: the old word was installed after the write", label));
+        end
+        expect_refreshes(label, refreshes_before, picked ? 1 : 0);
+        first = beat_entry.size();
+        check_request({label, ", next request"}, region_address(region, 0), 30);
+        if (count_entry_beats(first, installed(new_word(held))) != 1) fail($sformatf("%s: the next request does not install the written word once", label));
+        if (count_entry_beats(first, installed(old_word(held))) != 0) fail($sformatf("%s: the next request installs the old word", label));
+      end
+    end
+    check_counters("stale copy held while the resolved branch is new at the head");
+  endtask
+
+  // the old word staged in the other bank: with request_filter_enable at 0 a second request at the
+  // next edge reads the set again, and its copy is dropped because the first bank holds the
+  // branch; with the branch's bank busy the first copy is discarded and never installed
+  task automatic refresh_other_bank();
+    logic [35:0] region;
+    logic [47:0] pc;
+    string       label;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    write_control(3'b101);
+    for (int busy = 0; busy < 2; busy++) begin
+      label = busy ? "old word in the other bank, branch's bank busy" : "old word in the other bank";
+      region = scenario_region(16 + busy);
+      pc = pc_at_way(region, 0, 6);
+      send_writeback(old_word(pc), 1'b0);
+      wait_cycles(8);
+      @(negedge clk);
+      if (busy) l1_busy = 8'h01 << pc[4:2];
+      expected_beats.delete();
+      refreshes_before = expected_refreshes;
+      expect_request(region_address(region, 0));
+      expect_request(region_address(region, 0));
+      drop_expected(installed(old_word(pc)));
+      untrack_staged(installed(old_word(pc)));
+      expected_duplicates++;
+      first = beat_entry.size();
+      plan_request_edge(region_address(region, 0), 0, 1'b0);
+      plan_request_edge(region_address(region, 0), 1, 1'b0);
+      plan_resolved_edge(new_word(pc), 0);
+      run_plan(base);
+      wait_cycles(30);
+      check_beats(label, first);
+      if (busy) begin
+        if (!was_discarded(installed(old_word(pc)))) fail($sformatf("bench: %s: the held entry is not predicted discarded", label));
+        @(negedge clk);
+        l1_busy = 8'h00;
+        wait_cycles(20);
+        if (count_entry_beats(first, installed(old_word(pc))) != 0) fail($sformatf("%s: the old word was installed", label));
+      end else begin
+        expect_one_beat(label, first, installed(old_word(pc)), base + 7);
+      end
+      expect_refreshes(label, refreshes_before, busy ? 0 : 1);
+    end
+    write_control(3'b111);
+    for (int busy = 0; busy < 2; busy++) begin
+      region = scenario_region(16 + busy);
+      pc = pc_at_way(region, 0, 6);
+      first = beat_entry.size();
+      check_request("old word in the other bank, next request", region_address(region, 0), 30);
+      if (count_entry_beats(first, installed(new_word(pc))) != 1) fail("old word in the other bank: the next request does not install the written word once");
+    end
+    check_counters("old word in the other bank");
+  endtask
+
+  // victim and resolved branch of one branch at one edge: the victim removes the branch, the
+  // resolved entry remains, and a refresh is counted only when a copy is picked between the grants
+  task automatic refresh_pair();
+    logic [35:0] region;
+    logic [47:0] pc;
+    logic [95:0] victim;
+    logic [95:0] resolved;
+    int          base;
+    int          first;
+    int          refreshes_before;
+
+    // quiet block with the branch installed
+    region = scenario_region(18);
+    pc = pc_at_way(region, 0, 9);
+    send_writeback(old_word(pc), 1'b0);
+    wait_cycles(8);
+    check_request("victim and resolved branch at one edge, branch installed", region_address(region, 0), 30);
+    victim = branch(pc, outside_target(pc), 2'd3, 2'd1);
+    resolved = new_word(pc);
+    refreshes_before = expected_refreshes;
+    send_pair(victim, resolved);
+    wait_cycles(8);
+    expect_refreshes("victim and resolved branch at one edge", refreshes_before, 0);
+    first = beat_entry.size();
+    check_request("victim and resolved branch at one edge, next request", region_address(region, 0), 30);
+    if (count_entry_beats(first, installed(resolved)) != 1) fail("victim and resolved branch at one edge: the resolved word is not installed once");
+    array_expect("victim and resolved branch at one edge", pc, table_word(resolved));
+
+    // a copy read before both and picked in the victim's grant cycle
+    region = scenario_region(19);
+    pc = pc_at_way(region, 0, 9);
+    send_writeback(old_word(pc), 1'b0);
+    wait_cycles(8);
+    victim = branch(pc, outside_target(pc), 2'd3, 2'd2);
+    resolved = new_word(pc);
+    expected_beats.delete();
+    refreshes_before = expected_refreshes;
+    expect_request(region_address(region, 0));
+    first = beat_entry.size();
+    plan_request_edge(region_address(region, 0), 0, 1'b0);
+    plan_victim_edge(victim, 4);
+    plan_resolved_edge(resolved, 4);
+    run_plan(base);
+    wait_cycles(30);
+    check_beats("copy picked in the victim's grant cycle", first);
+    expect_one_beat("copy picked in the victim's grant cycle", first, installed(old_word(pc)), base + 7);
+    expect_refreshes("copy picked in the victim's grant cycle", refreshes_before, 1);
+    first = beat_entry.size();
+    check_request("copy picked in the victim's grant cycle, next request", region_address(region, 0), 30);
+    if (count_entry_beats(first, installed(resolved)) != 1) fail("copy picked in the victim's grant cycle: the resolved word is not installed once");
+    array_expect("copy picked in the victim's grant cycle", pc, table_word(resolved));
+    check_counters("victim and resolved branch of one branch at one edge");
+  endtask
+
+  // request overlapping the write of an installed branch, which is granted in the second cycle
+  // after it is taken, both staging banks being empty: a request compared in or before that cycle
+  // is dropped by the set bit, a later one reads the written word
+  task automatic refresh_request_overlap();
+    logic [35:0] region;
+    logic [47:0] pc;
+    string       label;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    for (int at = 0; at <= 2; at++) begin
+      label = $sformatf("request %0d edges after the resolved branch", at);
+      region = scenario_region(20 + at);
+      pc = pc_at_way(region, 1, 3);
+      send_writeback(old_word(pc), 1'b0);
+      wait_cycles(8);
+      check_request({label, ", branch installed"}, region_address(region, 1), 30);
+      expected_beats.delete();
+      refreshes_before = expected_refreshes;
+      if (at < 2) expect_request(region_address(region, 1));
+      first = beat_entry.size();
+      plan_resolved_edge(new_word(pc), 0);
+      plan_request_edge(region_address(region, 1), at, 1'b0);
+      run_plan(base);
+      if (at == 2) begin
+        model_tracking = 1'b0;
+        expect_request(region_address(region, 1));
+        model_tracking = 1'b1;
+      end
+      wait_cycles(30);
+      check_beats(label, first);
+      if (count_entry_beats(first, installed(new_word(pc))) != (at == 2 ? 1 : 0)) fail($sformatf("%s: the written word installed %0d times", label, count_entry_beats(first, installed(new_word(pc)))));
+      expect_refreshes(label, refreshes_before, 1);
+      first = beat_entry.size();
+      check_request({label, ", next request"}, region_address(region, 1), 30);
+      if (count_entry_beats(first, installed(new_word(pc))) != (at == 2 ? 0 : 1)) fail($sformatf("%s: the next request installs the written word %0d times", label, count_entry_beats(first, installed(new_word(pc)))));
+    end
+    check_counters("request overlapping the write");
+  endtask
+
+  // a resolved branch that is not storable empties its way, still removes the branch and counts
+  // the refresh, so the next request installs nothing of it
+  task automatic refresh_not_storable();
+    logic [35:0] region;
+    logic [47:0] far_pc;
+    logic [47:0] empty_pc;
+    int          first;
+    int          refreshes_before;
+    region = scenario_region(24);
+    far_pc = pc_at_way(region, 2, 1);
+    empty_pc = pc_at_way(region, 2, 7);
+    send_writeback(old_word(far_pc), 1'b0);
+    send_writeback(old_word(empty_pc), 1'b0);
+    wait_cycles(8);
+    check_request("not storable, branches installed", region_address(region, 2), 30);
+    refreshes_before = expected_refreshes;
+    send_writeback(branch(far_pc, far_target(far_pc), 2'd2, 2'd1), 1'b0);
+    send_writeback(branch(empty_pc, outside_target(empty_pc), 2'd0, 2'd2), 1'b0);
+    wait_cycles(8);
+    expect_refreshes("not storable", refreshes_before, 2);
+    first = beat_entry.size();
+    check_request("not storable, next request", region_address(region, 2), 30);
+    if (beat_entry.size() != first) fail("not storable: the next request installed an entry");
+    array_expect("not storable, far target", far_pc, 64'h0);
+    array_expect("not storable, type 0", empty_pc, 64'h0);
+    refreshes_before = expected_refreshes;
+    send_writeback(new_word(far_pc), 1'b0);
+    wait_cycles(8);
+    expect_refreshes("storable after not storable", refreshes_before, 0);
+    first = beat_entry.size();
+    check_request("storable after not storable, next request", region_address(region, 2), 30);
+    if (count_entry_beats(first, installed(new_word(far_pc))) != 1) fail("storable after not storable: the written word is not installed once");
+    check_counters("resolved branch not storable");
+  endtask
+
+  // neither filter enable changes the refresh: the installed-tag filter is filled and probed with
+  // install_filter_enable at 0, and with request_filter_enable at 0 the cleared bit lets steering
+  // read the quarter again
+  task automatic refresh_filter_enables();
+    logic [35:0] region;
+    logic [47:0] pc;
+    logic [47:0] other;
+    logic [47:0] steering;
+    int          first;
+    int          refreshes_before;
+
+    write_control(3'b011);
+    region = scenario_region(26);
+    pc = pc_at_way(region, 0, 2);
+    other = pc_at_way(region, 0, 8);
+    send_writeback(old_word(pc), 1'b0);
+    send_writeback(old_word(other), 1'b0);
+    wait_cycles(8);
+    check_request("install_filter_enable 0, branches installed", region_address(region, 0), 30);
+    refreshes_before = expected_refreshes;
+    send_writeback(new_word(pc), 1'b0);
+    wait_cycles(8);
+    expect_refreshes("install_filter_enable 0", refreshes_before, 1);
+    first = beat_entry.size();
+    check_request("install_filter_enable 0, next request", region_address(region, 0), 30);
+    if (count_entry_beats(first, installed(new_word(pc))) != 1) fail("install_filter_enable 0: the written word is not installed once");
+
+    write_control(3'b101);
+    region = scenario_region(27);
+    pc = pc_at_way(region, 1, 5);
+    other = pc_at_way(region, 1, 10);
+    send_writeback(old_word(pc), 1'b0);
+    send_writeback(old_word(other), 1'b0);
+    wait_cycles(8);
+    check_request("request_filter_enable 0, branches installed", region_address(region, 1), 30);
+    refreshes_before = expected_refreshes;
+    send_writeback(new_word(pc), 1'b0);
+    wait_cycles(8);
+    expect_refreshes("request_filter_enable 0", refreshes_before, 1);
+    first = beat_entry.size();
+    check_request("request_filter_enable 0, next request", region_address(region, 1), 30);
+    if (count_entry_beats(first, installed(new_word(pc))) != 1) fail("request_filter_enable 0: the written word is not installed once");
+
+    // a duplicate hit of quarter 0 points into quarter 1, which the refresh made unread
+    region = scenario_region(28);
+    steering = pc_at_way(region, 0, 3);
+    pc = pc_at_way(region, 1, 6);
+    send_writeback(branch(steering, quarter_target(steering, 1), 2'd1, 2'd1), 1'b0);
+    send_writeback(old_word(pc), 1'b0);
+    wait_cycles(8);
+    check_request("request_filter_enable 0, target quarter installed", region_address(region, 0), 40);
+    refreshes_before = expected_refreshes;
+    send_writeback(new_word(pc), 1'b0);
+    wait_cycles(8);
+    expect_refreshes("request_filter_enable 0, target quarter", refreshes_before, 1);
+    first = beat_entry.size();
+    check_request("request_filter_enable 0, target quarter read again", region_address(region, 0), 40);
+    if (count_entry_beats(first, installed(new_word(pc))) != 1) fail("request_filter_enable 0: the refreshed target quarter is not read again");
+    write_control(3'b111);
+    check_counters("filter enables and refresh");
+  endtask
+
+  // reads of other sets do not hold a resolved branch: with a demand read every five cycles, the
+  // refresh is granted in time for a request seven cycles later to read the written word, and a
+  // resolved branch every other cycle never backs up the queue
+  task automatic refresh_other_set_reads();
+    logic [35:0] region;
+    logic [35:0] stream_region;
+    logic [47:0] pc;
+    logic [47:0] address;
+    logic [95:0] entry;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    int          sent;
+    int          written;
+    bit          reading;
+    bit          counted;
+    write_control(3'b100);
+    region = scenario_region(44);
+    stream_region = scenario_region(49);
+    pc = pc_at_way(region, 2, 5);
+    send_writeback(old_word(pc), 1'b0);
+    wait_cycles(8);
+    check_request("reads of other sets, branch installed", region_address(region, 2), 30);
+    expected_beats.delete();
+    refreshes_before = expected_refreshes;
+    first = beat_entry.size();
+    sent = 0;
+    reading = 1'b0;
+    counted = 1'b0;
+    @(negedge clk);
+    base = cycle + 1;
+    for (int at = 0; at < 320; at++) begin
+      req_valid = 1'b0;
+      res_valid = 1'b0;
+      if (at % 5 == 0 && at < 300) begin
+        address = region_address(scenario_region(45 + (at / 5) % 4), (at / 20) % 4);
+        expect_request(address);
+        req_valid = 1'b1;
+        req_addr = address;
+      end
+      if (at == 12) begin
+        expect_request(region_address(region, 2));
+        req_valid = 1'b1;
+        req_addr = region_address(region, 2);
+      end
+      if (at == 3) begin
+        res_valid = 1'b1;
+        res_entry = new_word(pc);
+      end
+      if (at >= 20 && at < 80 && at % 2 == 0) begin
+        entry = old_word(pc_at_way_after(stream_region, 1, sent % 12, sent / 12));
+        res_valid = 1'b1;
+        res_entry = entry;
+      end
+      if (at == 100) begin
+        apb_start(1'b0, ADDRESS_RESOLVED, 32'h0);
+        written = expected_resolved;
+        reading = 1'b1;
+      end
+      @(posedge clk);
+      if (req_valid && req_ready !== 1'b1) fail($sformatf("reads of other sets: request not taken at edge %0d", at));
+      if (res_valid && res_ready !== 1'b1) fail($sformatf("reads of other sets: resolved branch not taken at edge %0d", at));
+      if (res_valid && at >= 20) sent++;
+      @(negedge clk);
+      if (reading && !apb_go && !counted) begin
+        counted = 1'b1;
+        if (apb_error !== 1'b0 || (apb_data != 32'(written) && apb_data != 32'(written - unstorable_resolved))) begin
+          fail($sformatf("reads of other sets: RESOLVED reads %0d while the reads go on, %0d written", apb_data, written));
+        end
+      end
+    end
+    req_valid = 1'b0;
+    res_valid = 1'b0;
+    if (!counted) fail("reads of other sets: the RESOLVED read did not complete while the reads went on");
+    if (sent != 30) fail("bench: reads of other sets: 30 resolved branches meant to be sent");
+    wait_cycles(20);
+    check_beats("reads of other sets", first);
+    expect_one_beat("reads of other sets", first, installed(new_word(pc)), base + 12 + 7);
+    expect_refreshes("reads of other sets", refreshes_before, 1);
+    write_control(3'b111);
+    check_counters("reads of other sets do not hold a resolved branch");
+  endtask
+
+  // a staged entry held by a busy bank does not hold write-backs: the resolved branch of its
+  // quarter discards it, the victims behind are taken at once, and after demand reads in every
+  // cycle have filled the queue it drains one entry per cycle while the bank stays busy. Bank 3
+  // is busy all through, which also covers a first level that keeps it busy while a victim waits
+  task automatic refresh_busy_bank();
+    logic [35:0] region;
+    logic [35:0] victim_region;
+    logic [35:0] flood_region;
+    logic [47:0] held;
+    logic [47:0] free;
+    logic [47:0] pc;
+    logic [47:0] address;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    int          victim_index;
+    int          resolved_index;
+    int          low_seen;
+    int          last_low;
+    int          flood_end;
+    int          left_at_end;
+    int          step;
+    write_control(3'b101);
+    region = scenario_region(36);
+    victim_region = scenario_region(37);
+    flood_region = scenario_region(38);
+    ways_taken = 12'h000;
+    held = pc_with_bank(region, 0, 3);
+    free = pc_with_bank(region, 0, 5);
+    send_writeback(old_word(held), 1'b0);
+    send_writeback(old_word(free), 1'b0);
+    wait_cycles(8);
+    @(negedge clk);
+    l1_busy = 8'h08;
+    expected_beats.delete();
+    refreshes_before = expected_refreshes;
+    expect_request(region_address(region, 0));
+    first = beat_entry.size();
+    plan_request_edge(region_address(region, 0), 0, 1'b0);
+    plan_resolved_edge(new_word(held), 8);
+    run_plan(base);
+
+    // victims back to back behind the resolved branch
+    for (int index = 0; index < 24; index++) begin
+      vic_valid = 1'b1;
+      vic_entry = old_word(pc_at_way_after(victim_region, index / 12, index % 12, 0));
+      @(posedge clk);
+      if (vic_ready !== 1'b1) fail($sformatf("busy bank: victim %0d not taken at once behind the resolved branch", index));
+      @(negedge clk);
+    end
+    vic_valid = 1'b0;
+    wait_cycles(10);
+    if (!was_discarded(installed(old_word(held)))) fail("bench: busy bank: the held entry is not predicted discarded");
+    check_beats("busy bank, first read", first);
+
+    // demand reads in every cycle fill the queue, then stop
+    victim_index = 0;
+    resolved_index = 0;
+    low_seen = 0;
+    last_low = -1;
+    flood_end = -1;
+    step = 0;
+    while (victim_index < 20 || resolved_index < 20 || step < 40) begin
+      req_valid = step < 40;
+      if (req_valid) begin
+        address = region_address(scenario_region(40 + step % 4), (step / 4) % 4);
+        expect_request(address);
+        req_addr = address;
+      end
+      vic_valid = victim_index < 20;
+      if (vic_valid) vic_entry = old_word(pc_at_way_after(flood_region, 0, victim_index % 12, victim_index / 12));
+      res_valid = resolved_index < 20;
+      if (res_valid) res_entry = old_word(pc_at_way_after(flood_region, 1, resolved_index % 12, resolved_index / 12));
+      @(posedge clk);
+      if (req_valid && req_ready !== 1'b1) fail("busy bank: request not taken in the flood");
+      if (req_valid) begin
+        flood_end = cycle;
+        left_at_end = 40 - victim_index - resolved_index;
+      end
+      if (vic_ready !== 1'b1 || res_ready !== 1'b1) begin
+        low_seen++;
+        last_low = cycle;
+      end
+      if (vic_valid && vic_ready === 1'b1) victim_index++;
+      if (res_valid && res_ready === 1'b1) resolved_index++;
+      @(negedge clk);
+      step++;
+      if (step > 2000) begin
+        fail("busy bank: write-backs not taken within 2000 cycles while the bank stays busy");
+        break;
+      end
+    end
+    req_valid = 1'b0;
+    vic_valid = 1'b0;
+    res_valid = 1'b0;
+    // the queue holds 16 entries and at most one is written per cycle, so the entries not yet
+    // taken at the last demand read are all taken within that many cycles and a few more
+    $display("busy bank: ready outputs low in %0d cycles, last %0d cycles after the last demand read, %0d write-backs then still offered",
+             low_seen, last_low - flood_end, left_at_end);
+    if (low_seen == 0) fail("bench: busy bank: the demand reads did not fill the write-back queue");
+    if (last_low > flood_end + left_at_end + 4) fail($sformatf("busy bank: a ready output still low %0d cycles after the demand reads stopped, %0d write-backs offered then", last_low - flood_end, left_at_end));
+    wait_cycles(20);
+    if (vic_ready !== 1'b1 || res_ready !== 1'b1) fail("busy bank: a ready output low after the queue drained");
+    check_writeback_counters("busy bank, every write-back written while the bank stays busy");
+
+    // the written word waits for the bank and is installed at its release, the old one never
+    expected_beats.delete();
+    expect_request(region_address(region, 0));
+    first = beat_entry.size();
+    send_request(region_address(region, 0));
+    wait_cycles(20);
+    if (beat_entry.size() != first) fail("busy bank: an install into the busy bank");
+    @(negedge clk);
+    l1_busy = 8'h00;
+    wait_cycles(20);
+    check_beats("busy bank, released", first);
+    if (count_entry_beats(first, installed(new_word(held))) != 1) fail("busy bank: the written word is not installed once at the release");
+    if (count_entry_beats(0, installed(old_word(held))) != 0) fail("busy bank: the old word reached the first level");
+    expect_refreshes("busy bank", refreshes_before, 0);
+    write_control(3'b111);
+    check_counters("staged entry held by a busy bank");
+  endtask
+
+  // the clock pattern of clk and pclk repeats every 670 ns (625 and 67 periods), so transfers
+  // started at a multiple of it meet the same synchronizer timing
+  task automatic wait_phase();
+    real next;
+    next = $ceil(($realtime + 2.0) / 670.0) * 670.0;
+    #(next - $realtime - 0.3);
+    @(negedge clk);
+  endtask
+
+  // REFRESHES at its write: the ports do not show the core cycle of the write, so a refresh in
+  // every cycle across a write finds the first event that the counter keeps, and single refreshes
+  // around it at the same clock phase must follow that boundary; a write never leaves an earlier
+  // count behind. A wrap at 2^32 refreshes cannot be reached in a run of this length and is not
+  // tested here
+  task automatic refresh_counter_write();
+    logic [35:0] region;
+    logic [47:0] pc;
+    logic [31:0] value;
+    int          phase_cycle;
+    int          start_cycle;
+    int          done_cycle;
+    int          after_start;
+    int          after_done;
+    int          boundary;
+    int          events;
+    int          event_at;
+    int          kept;
+    if (period_ns < 1.0715 || period_ns > 1.0725) begin
+      fail("bench: the counter write test needs the 1.072 ns core clock for its phase pattern");
+      return;
+    end
+    region = scenario_region(34);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int way = 0; way < 12; way++) writeback_list.push_back(old_word(pc_at_way(region, quarter, way)));
+    end
+    send_writeback_list();
+    wait_cycles(20);
+    for (int quarter = 0; quarter < 4; quarter++) check_request("counter write, branches installed", region_address(region, quarter), 30);
+
+    // a refresh in every cycle
+    wait_phase();
+    phase_cycle = cycle;
+    refresh_events.delete();
+    start_cycle = -1;
+    done_cycle = -1;
+    for (int index = 0; index < 48 || apb_go || start_cycle < 0; index++) begin
+      res_valid = index < 48;
+      if (res_valid) res_entry = new_word(pc_at_way(region, index / 12, index % 12));
+      if (index == 16) begin
+        apb_start(1'b1, ADDRESS_REFRESHES, 32'h5A5A_5A5A);
+        start_cycle = cycle;
+      end
+      @(posedge clk);
+      if (res_valid && res_ready !== 1'b1) fail("counter write: resolved branch not taken at once");
+      if (apb_pready === 1'b1 && done_cycle < 0) done_cycle = cycle;
+      @(negedge clk);
+    end
+    res_valid = 1'b0;
+    wait_cycles(10);
+    apb_read(ADDRESS_REFRESHES, value);
+    events = refresh_events.size();
+    after_start = 0;
+    after_done = 0;
+    foreach (refresh_events[index]) begin
+      if (refresh_events[index] > start_cycle) after_start++;
+      if (refresh_events[index] > done_cycle) after_done++;
+      if (index > 0 && refresh_events[index] != refresh_events[index - 1] + 1) fail("bench: counter write: the refreshes are not predicted one per cycle");
+    end
+    $display("counter write: REFRESHES %0d of %0d refreshes, %0d after the transfer started and %0d after it completed", value, events, after_start, after_done);
+    if (events != 48) fail($sformatf("bench: counter write: %0d refreshes predicted, 48 sent", events));
+    if (int'(value) < after_done || int'(value) > after_start) fail($sformatf("counter write: REFRESHES reads %0d, between %0d and %0d expected", value, after_done, after_start));
+    if (value == 0 || int'(value) >= events) begin
+      fail("counter write: the write is not inside the refresh stream");
+      return;
+    end
+    kept = int'(value);
+    boundary = refresh_events[events - kept] - phase_cycle;
+    $display("counter write: the first refresh kept is in cycle %0d after the phase point", boundary);
+    expected_refreshes = int'(value);
+
+    // single refreshes around the boundary, each against a counter that already holds a count
+    for (int offset = boundary - 3; offset <= boundary + 2; offset++) begin
+      check_request("counter write, branch installed again", region_address(region, 0), 30);
+      check_request("counter write, branch installed again", region_address(region, 1), 30);
+      pc = pc_at_way(region, 1, offset - boundary + 3);
+      send_writeback(branch(pc, outside_target(pc) ^ 48'h40, 2'd1, 2'd1), 1'b0);
+      wait_cycles(8);
+      if (expected_refreshes == 0) fail("bench: counter write: no count ahead of the write");
+      wait_phase();
+      phase_cycle = cycle;
+      event_at = -1;
+      for (int index = 0; index <= offset - 3 || apb_go || index <= 16; index++) begin
+        res_valid = index == offset - 3;
+        res_entry = new_word(pc_at_way(region, 0, offset - boundary + 3));
+        if (index == 16) apb_start(1'b1, ADDRESS_REFRESHES, 32'h0);
+        @(posedge clk);
+        if (res_valid && res_ready !== 1'b1) fail("counter write: resolved branch not taken at once");
+        @(negedge clk);
+      end
+      res_valid = 1'b0;
+      wait_cycles(10);
+      if (refresh_events.size() > 0) event_at = refresh_events[refresh_events.size() - 1] - phase_cycle;
+      if (event_at != offset) fail($sformatf("bench: counter write: refresh predicted in cycle %0d, meant for %0d", event_at, offset));
+      expected_refreshes = offset >= boundary ? 1 : 0;
+      apb_expect($sformatf("counter write, single refresh in cycle %0d after the phase point", offset), ADDRESS_REFRESHES, expected_refreshes, '1);
+    end
+    check_counters("counter write against a refresh");
+  endtask
+
+  // core reset in mid-traffic while a resolved branch is held: the branch, its refresh and its
+  // counts are lost, REFRESHES returns to 0, and a resolved branch taken at the first edge after
+  // the table clear is granted in the second cycle after it
+  task automatic refresh_core_reset();
+    logic [35:0] region;
+    logic [35:0] other_region;
+    logic [47:0] pc;
+    logic [47:0] staged;
+    logic [47:0] fresh;
+    int          base;
+    int          first;
+    int          refreshes_before;
+    int          taken;
+    region = scenario_region(30);
+    other_region = scenario_region(31);
+    pc = pc_at_way(region, 0, 0);
+    staged = pc_at_way(region, 0, 11);
+    send_writeback(old_word(pc), 1'b0);
+    wait_cycles(8);
+    check_request("core reset, branch installed", region_address(region, 0), 30);
+    refreshes_before = expected_refreshes;
+    send_writeback(new_word(pc), 1'b0);
+    wait_cycles(8);
+    check_request("core reset, branch refreshed", region_address(region, 0), 30);
+    send_writeback(old_word(staged), 1'b1);
+    wait_cycles(8);
+    expect_refreshes("core reset, refresh before the reset", refreshes_before, 1);
+
+    // the resolved branch is held by the read in flight when rst_n falls
+    write_control(3'b101);
+    @(negedge clk);
+    l1_busy = 8'hFF;
+    expected_beats.delete();
+    expect_request(region_address(region, 0));
+    plan_request_edge(region_address(region, 0), 0, 1'b0);
+    plan_request_edge(region_address(other_region, 2), 1, 1'b0);
+    plan_resolved_edge(branch(pc, refreshed_target(pc) ^ 48'h80, 2'd3, 2'd0), 0);
+    for (int at = 1; at <= 3; at++) plan_victim_edge(old_word(pc_at_way(other_region, 1, at)), at);
+    run_plan(base);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    l1_busy = 8'h00;
+    rst_n = 1'b1;
+    wait_clear();
+    first = beat_entry.size();
+    apb_expect("core reset with a resolved branch held", ADDRESS_CONTROL, 32'h7, '1);
+    check_counters("core reset with a resolved branch held");
+    check_request("core reset with a resolved branch held, table cleared", region_address(region, 0), 30);
+    array_expect("core reset with a resolved branch held, write lost", pc, 64'h0);
+    if (beat_entry.size() != first) fail("core reset with a resolved branch held: an install after the reset");
+
+    // a resolved branch offered through a core reset and the table clear
+    fresh = pc_at_way(other_region, 3, 5);
+    @(negedge clk);
+    rst_n = 1'b0;
+    res_valid = 1'b1;
+    res_entry = new_word(fresh);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    taken = -1;
+    for (int waited = 0; waited < 1000 && taken < 0; waited++) begin
+      @(posedge clk);
+      if (res_ready === 1'b1) taken = cycle;
+      @(negedge clk);
+    end
+    res_valid = 1'b0;
+    if (taken < 0) fail("core reset: a resolved branch offered through the table clear was not taken");
+    expected_beats.delete();
+    first = beat_entry.size();
+    expect_request(region_address(other_region, 3));
+    request_at_edge(region_address(other_region, 3), taken + 2);
+    wait_cycles(30);
+    check_beats("resolved branch taken at the first edge after the table clear", first);
+    expect_one_beat("resolved branch taken at the first edge after the table clear", first, installed(new_word(fresh)), taken + 9);
+    check_counters("after the table clear");
+  endtask
+
+  task automatic run_refresh();
+    power_on_reset();
+    refresh_stale_copy_picked();
+    refresh_stale_copy_held();
+    refresh_other_bank();
+    refresh_pair();
+    refresh_request_overlap();
+    refresh_not_storable();
+    refresh_filter_enables();
+    refresh_other_set_reads();
+    refresh_busy_bank();
+    refresh_counter_write();
+    refresh_core_reset();
+    refresh_stale_copy_new_head();
+  endtask
+
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (fail_count == 0 && checker_violations == 0) begin
@@ -3221,6 +4377,8 @@ module pombal_btb_tb;
     apb_done_ns = 0.0;
     check_sound = 1'b1;
     model_busy = 1'b0;
+    model_tracking = 1'b1;
+    model_serial = 0;
     workload_on = 1'b0;
     workload_finished = 0;
     model_address = 48'h0;
@@ -3250,6 +4408,7 @@ module pombal_btb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.072;
     $display("run %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
@@ -3262,6 +4421,7 @@ module pombal_btb_tb;
       "parity": selected = RUN_PARITY;
       "review": selected = RUN_REVIEW;
       "filters": selected = RUN_FILTERS;
+      "refresh": selected = RUN_REFRESH;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3339,6 +4499,14 @@ module pombal_btb_tb;
     #1.0;
     if (selected == RUN_FILTERS) begin
       run_filters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (selected == RUN_REFRESH) begin
+      run_refresh();
       finish_run();
     end
   end
