@@ -87,6 +87,8 @@ module array_scheduler (
   logic [3:0] stage_bank;
   logic [3:0][37:0] stage_region_quarter;
   logic [3:0][15:0] stage_entry;
+  logic [2:0] stage_allocated;
+  logic [2:0][15:0] entry_follow;
   logic [2:0][11:0] stage_way;
   logic [3:0] stage_live;
   logic [2:0] stage_cancelled;
@@ -213,6 +215,15 @@ module array_scheduler (
     assign stage_quarter[stage] = stage_region_quarter[stage][1:0];
   end
 
+  // Each read's request-filter entry follows its region: an entry reallocated to another region is
+  // dropped, and an entry allocated to the read's region is taken, so that a cancel clears the
+  // quarter's bit in the entry that holds the region at the time of the cancel. A region is
+  // allocated only when no entry holds it, so a read holds at most one entry.
+  for (genvar stage = 0; stage < 3; stage++) begin : entries
+    assign stage_allocated[stage] = stage_region_quarter[stage][37:2] == demand_region_quarter[37:2];
+    assign entry_follow[stage] = (stage_entry[stage] & ~allocate_entry) | (allocate_entry & {16{stage_allocated[stage]}});
+  end
+
   always_comb begin
     cancel_entry = '0;
     cancel_quarter = '0;
@@ -245,9 +256,9 @@ module array_scheduler (
     stage_demand <= {stage_demand[2:0], demand_grant};
     stage_bank <= {stage_bank[2:0], read_bank};
     stage_region_quarter <= {stage_region_quarter[2:0], demand_valid ? demand_region_quarter : target_region_quarter};
-    stage_entry[3] <= stage_entry[2] & ~allocate_entry;
-    stage_entry[2] <= stage_entry[1] & ~allocate_entry;
-    stage_entry[1] <= stage_entry[0] & ~allocate_entry;
+    stage_entry[3] <= entry_follow[2];
+    stage_entry[2] <= entry_follow[1];
+    stage_entry[1] <= entry_follow[0];
     stage_entry[0] <= demand_valid ? demand_entry : target_entry;
     stage_way <= {stage_way[1:0], array_way_select};
   end

@@ -406,6 +406,7 @@ module pombal_btb #(
     .read_demand(demand_grant),
     .read_inflight(read_inflight),
     .allocate_entry(allocate_entry),
+    .allocate_region(demand_region_quarter[37:2]),
     .writeback_resolved(writeback_resolved),
     .writeback_region_quarter(writeback_address[45:8]),
     .writeback_head_loaded(writeback_head_loaded),

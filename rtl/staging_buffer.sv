@@ -17,6 +17,7 @@ module staging_buffer (
   input  logic                   read_demand,
   input  logic [1:0]             read_inflight,
   input  logic [15:0]            allocate_entry,
+  input  logic [35:0]            allocate_region,
 
   input  logic                   writeback_resolved,
   input  logic [37:0]            writeback_region_quarter,
@@ -55,6 +56,8 @@ module staging_buffer (
   logic [1:0][7:0] bank_present;
   logic [1:0][7:0][7:0] bank_ahead;
   logic [1:0][15:0] bank_entry;
+  logic write_allocated;
+  logic [1:0] bank_allocated;
   logic [1:0] demand_newest;
   logic [1:0] target_kind;
   logic older_bank;
@@ -230,7 +233,15 @@ module staging_buffer (
     assign fields[bank] = stored_fields;
   end
 
-  // request filter entry of each bank, dropped when the entry is reallocated
+  // Request-filter entry of each bank, which follows the bank's region: an entry reallocated to
+  // another region is dropped, and an entry allocated to the bank's region is taken, so that a
+  // discard clears the quarter's bit in the entry that holds the region at the time of the discard.
+  // A region is allocated only when no entry holds it, so a bank holds at most one entry.
+  assign write_allocated = write_region_quarter[37:2] == allocate_region;
+  for (genvar bank = 0; bank < 2; bank++) begin : entries
+    assign bank_allocated[bank] = bank_region_quarter[bank][37:2] == allocate_region;
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       bank_entry <= '0;
@@ -239,11 +250,11 @@ module staging_buffer (
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_write[bank]) begin
-          bank_entry[bank] <= write_entry & ~allocate_entry;
+          bank_entry[bank] <= (write_entry & ~allocate_entry) | (allocate_entry & {16{write_allocated}});
         end else if (discard_staged[bank]) begin
           bank_entry[bank] <= '0;
         end else begin
-          bank_entry[bank] <= bank_entry[bank] & ~allocate_entry;
+          bank_entry[bank] <= (bank_entry[bank] & ~allocate_entry) | (allocate_entry & {16{bank_allocated[bank]}});
         end
       end
       discard_entry <= (write_bank ? bank_entry[1] : bank_entry[0]) & ~allocate_entry;
