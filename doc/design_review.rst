@@ -181,10 +181,13 @@ all-ones starts.
        request was accepted at the edge where ``rst_n`` had just fallen, and
        then lost.
      - The ready outputs are forced low by the asynchronously asserted output
-       of the core reset synchronizer. ``rst_n`` is an asynchronous input,
-       and its paths to the ready outputs have the budgets that the
-       specification's section Timing budgets states.
-     - resets, placed timing at SS
+       of ``ready_reset_sync``, a core-domain reset synchronizer of their own.
+       ``rst_n`` is an asynchronous input, and its paths to the ready outputs
+       have the budgets that the specification's section Timing budgets
+       states.
+     - resets; the paths from ``rst_n`` to the ready outputs were measured
+       with the synchronizer's clear-to-output arcs enabled on run F9's
+       databases, since sign-off's timing leaves those arcs out
    * - C1
      - serious
      - A quarter's request-filter bit, set when the quarter was read, stayed

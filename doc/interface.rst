@@ -252,7 +252,8 @@ Victims and resolved branches
 The two write-back ports behave alike. A transfer takes place at a rising
 edge with valid and ready both high, and valid may fall again before a
 transfer. ``vic_ready`` and ``res_ready`` are high when at least two of the
-queue's 16 entries are free, and low while ``rst_n`` is low and until the
+queue's 16 entries are free, an entry held in a port register counting as
+queued, and low while ``rst_n`` is low and until the
 table clear ends. Accepted entries are written to the array in the order
 accepted, a victim before a resolved branch accepted at the same edge.
 
@@ -271,9 +272,9 @@ level, which may hold an older word of the branch, receives the new target and
 counter at its next request for the quarter. An entry that is not storable
 follows the same rules as a stored one.
 
-A resolved branch at the head of the queue waits for its write while a read of
-its set ``pc[17:10]`` is in flight, and while a staging bank holds entries of
-its quarter. The wait reads the quarter compare registered at the previous
+A resolved branch at the head of the queue waits for its write while a demand
+or target-quarter read of its set ``pc[17:10]`` is in flight, and while a
+staging bank holds entries of its quarter. APB array accesses do not hold it. The wait reads the quarter compare registered at the previous
 edge: while a staging bank holds entries of any quarter, a resolved branch is
 written no earlier than its second cycle at the head, and not in the cycle
 after that bank was written. In each cycle in which it waits, a staging bank
@@ -321,6 +322,11 @@ is neither computed nor checked, and neither filter is touched.
 falls. The first transfer after an APB reset waits until the core side is
 idle.
 
+The APB side takes no transfer while it is in its own reset, up to the second
+``pclk`` rising edge after ``presetn`` rises. A transfer whose setup phase ends
+by then is taken at the next ``pclk`` rising edge, which counts as the end of
+its setup phase for the rules below.
+
 The APB side sees the core in reset from the fall of ``rst_n`` until the
 second ``pclk`` rising edge after ``rst_n`` rises. A transfer whose setup
 phase ends after the fall of ``rst_n`` and no later than that second edge
@@ -331,9 +337,10 @@ clear to end.
 
 A core reset that begins while a transfer is in progress makes it complete
 the same way, with ``apb_pslverr`` at 1, ``apb_prdata`` at 0 and no effect,
-if the reset begins at least one ``pclk`` period before the edge that
-completes the transfer. A reset that begins in the transfer's last ``pclk``
-cycle, after its response has been captured, does not affect it. The effect of
+if the reset begins before the ``pclk`` edge one period ahead of the edge
+that completes the transfer. A reset that begins after that edge, in the
+transfer's last ``pclk`` cycle, after its response has been captured, does not
+affect it. A reset that begins at that edge may have either outcome. The effect of
 each reset on the rest of the block is given in the Pombal-BTB specification,
 section Resets.
 
@@ -412,7 +419,8 @@ wrap, and any write to a counter (RW0) clears it to 0 whatever the data.
      - ``PARITY_ERRORS``
      - RW0
      - 0
-     - Ways read with bad parity, one per way per set read
+     - Ways read with bad parity, one per way per set read granted, a
+       cancelled read included
    * - 0x038
      - ``REFRESHES``
      - RW0

@@ -283,9 +283,12 @@ A quarter's bit is set when a read of it is granted, demand or target-quarter.
 It is cleared when any of these happens:
 
 * A demand read cancels the quarter's read in flight, or discards at least
-  one of its staged entries.
+  one of its staged entries. The bit cleared is the quarter's bit in the entry
+  that holds the region at the time of the clear.
 * A write-back of the quarter, victim or resolved branch, is granted its write
   to the array.
+
+A bit that is set and cleared in the same cycle stays set.
 
 A write-back that cannot be stored follows the same rule, although it writes an
 empty way. In release 1.1 a resolved branch cleared the bit only while the
@@ -302,7 +305,8 @@ their bits stay clear. The compare result of a read of the current context is
 registered at the end of cycle 4 of that read. From cycle 5 each hit whose
 target lies in the same region (``tgt[31:12]`` equal to ``pc[31:12]``) and
 whose target quarter's bit is clear makes that quarter pending, provided
-``CONTROL.steer_enable`` is 1. Every hit counts, including a hit that staging
+``CONTROL.steer_enable`` is 1. While it is 0, pending quarters are kept and not
+read. Every hit counts, including a hit that staging
 drops as a duplicate. Hits of target-quarter reads add pending quarters in the
 same way. Pending quarters are read lowest quarter first, one read at a time,
 and only into a free staging bank, one with no valid entry and no read in
@@ -334,7 +338,10 @@ A demand read takes the first staging bank that applies from this list:
 #. A bank that holds or awaits a target-quarter read, the older if both do.
 #. The older bank.
 
-The older bank is the one whose read was granted earlier. A read in flight into
+The older bank is the one whose read was granted earlier. A bank's read, in
+these rules and in the picker's order, is the last read granted into it, so the
+bank to which the newest context's demand read was granted is picked first from
+that grant on. A read in flight into
 the chosen bank, demand or target-quarter, is cancelled if it was granted one
 to three cycles before the demand read. Its quarter's bit is cleared at the end
 of the demand read's grant cycle. A read granted four cycles before has its
@@ -361,14 +368,16 @@ compared with the stored offsets, 624 compares of 8 bits at depth 52. Full
 
 A write-back's write, victim or resolved branch, removes every entry equal to
 its ``pc[47:2]`` among those held in its grant cycle. This includes a port
-register that holds the branch, which is then not written into the filter. An
+register that holds the branch, which is then not written into the filter.
+It still takes its slot in the round robin, which is left empty. An
 entry picked in a victim's grant cycle stays.
 
 A resolved branch at the head of the write-back queue refreshes the branch
-only once no older word of it can follow: it waits for its write while a read
-of its set ``pc[17:10]`` is in flight (any of the scheduler's read stages 0 to
-3 with that set, a cancelled read included) and while a staging bank holds
-entries of its quarter. The wait reads the bank's quarter compare as registered
+only once no older word of it can follow: it waits for its write while a
+demand or target-quarter read of its set ``pc[17:10]`` is in flight (any of
+the scheduler's read stages 0 to 3 with that set, a cancelled read included)
+and while a staging bank holds entries of its quarter. APB array accesses do
+not hold it. The wait reads the bank's quarter compare as registered
 at the previous edge, so that the scheduler's grant starts from flip-flops: a
 bank that holds entries counts as holding the quarter while its region and
 quarter matched the head's at that edge, and also in the cycle after its clock
@@ -425,7 +434,8 @@ The scheduler grants one array operation per cycle, in this priority order.
    * - 3
      - Demand read
    * - 4
-     - Write-back, when the queue holds 12 or more of its 16 entries
+     - Write-back, when 12 or more entries are queued, not counting the two
+       port registers
    * - 5
      - Target-quarter read
    * - 6
@@ -451,7 +461,9 @@ Write-back queue
 ================
 
 The queue holds 16 write-back entries in the order accepted, victims and
-resolved branches together. When a victim and a resolved branch are accepted
+resolved branches together. ``vic_ready`` and ``res_ready`` are high when at
+least two of the queue's 16 entries are free, an entry held in a port register
+counting as queued. When a victim and a resolved branch are accepted
 at one edge, the victim is queued first. Entries are written in queue order,
 one per array write. The head of the queue is a register, so the grant, the
 filter probes and the way hash start from a flip-flop. A write-back accepted
@@ -475,17 +487,22 @@ Resets
 A core reset alone (``rst_n``) returns the filters, steering, staging, picker,
 write-back queue, counters, ``CONTROL`` and the ``ARRAY_*`` registers to their
 reset values. The table is then cleared in 256 cycles with ``STATUS[0]`` at 1.
+``req_ready``, ``vic_ready`` and ``res_ready`` rise at the 258th rising ``clk``
+edge after ``rst_n`` rises: two synchronizer edges, then the 256-cycle clear.
 ``req_ready``, ``vic_ready`` and ``res_ready`` are low from the fall of
 ``rst_n`` until the clear ends. Each is the AND of its ready register and the
-output of ``core_reset_sync``, the core domain's reset synchronizer, whose
-flip-flops ``rst_n`` clears asynchronously. The ready outputs therefore fall
+output of ``ready_reset_sync``, a core-domain reset synchronizer of its own,
+whose flip-flops ``rst_n`` clears asynchronously. The ready outputs therefore fall
 without waiting for a clock edge, within the bounds given in Timing budgets.
 
 ``rst_n`` also clears, at once, a reset synchronizer of its own in the APB
 domain, which releases at the second ``pclk`` rising edge after ``rst_n``
 rises. Until then the APB side treats the core as in reset, so even a core
-reset shorter than a ``pclk`` period is seen. The following rules apply to
-APB transfers around a core reset.
+reset shorter than a ``pclk`` period is seen. The APB side takes no transfer
+while it is in its own reset, up to the second ``pclk`` rising edge after
+``presetn`` rises. A transfer whose setup phase ends by then is taken at the
+next ``pclk`` rising edge, which counts as the end of its setup phase for the
+rules below. The following rules apply to APB transfers around a core reset.
 
 * A transfer whose setup phase ends after ``rst_n`` falls and no later than
   the second ``pclk`` rising edge after ``rst_n`` rises completes with
@@ -495,9 +512,10 @@ APB transfers around a core reset.
   clear to end.
 * A transfer already in progress when ``rst_n`` falls completes with
   ``apb_pslverr`` at 1, ``apb_prdata`` at 0 and no effect if the reset begins
-  at least one ``pclk`` period before the edge that completes the transfer.
-  A reset that begins in the transfer's last ``pclk`` cycle, after its
-  response has been captured, does not affect the transfer.
+  before the ``pclk`` edge one period ahead of the edge that completes the
+  transfer. A reset that begins after that edge, in the transfer's last
+  ``pclk`` cycle, after its response has been captured, does not affect the
+  transfer. A reset that begins at that edge may have either outcome.
 
 An APB reset alone (``presetn``) leaves the core running with its registers
 and table unchanged. A transfer in flight is abandoned, although its core-side
@@ -789,11 +807,11 @@ figure that rests on that view is an estimate, marked so below.
 ``rst_n`` and ``presetn`` are asynchronous inputs and carry no port budget.
 Each is bounded from its pin by one period of its own clock, with the clock
 latency ignored, and has no hold check, because the synchronizers retime its
-release. The raw ``rst_n`` reaches only the flip-flops of ``core_reset_sync``
-and of ``core_reset_flag_sync`` in the APB bridge, and ``presetn`` only those
-of ``apb_reset_sync``. The ready outputs are the only ports that a reset
-reaches without a clock edge. Their paths run from the ``rst_n`` pin through
-the clear of ``core_reset_sync`` and the ready gates, and take the one-period
+release. The raw ``rst_n`` reaches only the flip-flops of ``core_reset_sync``,
+of ``ready_reset_sync`` and of ``core_reset_flag_sync`` in the APB bridge, and
+``presetn`` only those of ``apb_reset_sync``. The ready outputs are the only
+ports that a reset reaches without a clock edge. Their paths run from the
+``rst_n`` pin through the clear of ``ready_reset_sync`` and the ready gates, and take the one-period
 bound less the output budget of their port.
 
 The SRAM needs 55 ps of hold at every corner (estimate), and its twelve clock

@@ -19,7 +19,7 @@ model = ["macros/fakeram_256x64.sv"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n reaches only the core reset synchronizer and the core-reset flag synchronizer of the apb domain, presetn only the apb reset synchronizer"
+reason = "rst_n reaches only the flip-flops of core_reset_sync, ready_reset_sync and the apb domain's core_reset_flag_sync, presetn only those of apb_reset_sync; the ready outputs' paths run through the clear of ready_reset_sync and the ready gates"
 
 [[crossing]]
 scheme = "other"
