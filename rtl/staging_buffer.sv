@@ -58,6 +58,7 @@ module staging_buffer (
   logic [1:0][15:0] bank_entry;
   logic write_allocated;
   logic [1:0] bank_allocated;
+  logic [1:0][15:0] bank_follow;
   logic [1:0] demand_newest;
   logic [1:0] target_kind;
   logic older_bank;
@@ -233,13 +234,14 @@ module staging_buffer (
     assign fields[bank] = stored_fields;
   end
 
-  // Request-filter entry of each bank, which follows the bank's region: an entry reallocated to
-  // another region is dropped, and an entry allocated to the bank's region is taken, so that a
-  // discard clears the quarter's bit in the entry that holds the region at the time of the discard.
-  // A region is allocated only when no entry holds it, so a bank holds at most one entry.
+  // Each bank's request-filter entry follows the bank's region: an entry reallocated to another
+  // region is dropped, and one allocated to the bank's region is taken, so that a discard, one cycle
+  // after the staging write, clears the bit in the entry that holds the region then. A region is
+  // allocated only when no entry holds it, so a bank holds at most one entry.
   assign write_allocated = write_region_quarter[37:2] == allocate_region;
   for (genvar bank = 0; bank < 2; bank++) begin : entries
     assign bank_allocated[bank] = bank_region_quarter[bank][37:2] == allocate_region;
+    assign bank_follow[bank] = (bank_entry[bank] & ~allocate_entry) | (allocate_entry & {16{bank_allocated[bank]}});
   end
 
   always_ff @(posedge clock) begin
@@ -254,10 +256,10 @@ module staging_buffer (
         end else if (discard_staged[bank]) begin
           bank_entry[bank] <= '0;
         end else begin
-          bank_entry[bank] <= (bank_entry[bank] & ~allocate_entry) | (allocate_entry & {16{bank_allocated[bank]}});
+          bank_entry[bank] <= bank_follow[bank];
         end
       end
-      discard_entry <= (write_bank ? bank_entry[1] : bank_entry[0]) & ~allocate_entry;
+      discard_entry <= write_bank ? bank_follow[1] : bank_follow[0];
       discard_quarter <= write_bank ? bank_region_quarter[1][1:0] : bank_region_quarter[0][1:0];
     end
   end
