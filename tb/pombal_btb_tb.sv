@@ -3176,6 +3176,94 @@ module pombal_btb_tb;
     check_counters("every quarter bit of every request filter entry");
   endtask
 
+  // a quarter waits in staging bank 0 for a busy bank while its region leaves the request filter,
+  // and the region comes back in another entry with a read whose hits are all duplicates of bank 0;
+  // a demand read that takes bank 0 discards the waiting entries and must clear the quarter's bit
+  // in the region's new entry, so that the next request reads the set again
+  task automatic review_discard_after_entry_move();
+    logic [35:0] region;
+    logic [47:0] pc;
+    logic [79:0] waiting [$];
+    logic [31:0] dropped;
+    string       label;
+    int          first;
+    int          index;
+    int          count;
+    label = "discard after the region moved to another filter entry";
+    region = scenario_region(110);
+    ways_taken = 12'h000;
+    for (int entry = 0; entry < 3; entry++) begin
+      pc = pc_with_bank(region, 2, 5);
+      writeback_list.push_back(branch(pc, outside_target(pc), 2'(1 + entry), 2'(entry)));
+      waiting.push_back(installed(writeback_list[entry]));
+    end
+    send_writeback_list();
+    wait_cycles(8);
+
+    // quarter 2 staged in bank 0 behind busy bank 5, its region in filter entry 0
+    @(negedge clk);
+    l1_busy = 8'h20;
+    expected_beats.delete();
+    expect_request(region_address(region, 2));
+    foreach (waiting[entry]) drop_expected(waiting[entry]);
+    first = beat_entry.size();
+    send_request(region_address(region, 2));
+    wait_cycles(5);
+
+    // sixteen empty regions, each read into bank 1, the last one taking entry 0
+    for (int step = 0; step < 16; step++) begin
+      expect_request(region_address(scenario_region(111 + step), 0));
+      send_request(region_address(scenario_region(111 + step), 0));
+      wait_cycles(5);
+    end
+    if (region_find(region) >= 0) fail("bench: the region is still held after sixteen other regions");
+
+    // the region comes back in entry 1, and its hits are dropped as duplicates of bank 0
+    expect_request(region_address(region, 2));
+    foreach (waiting[entry]) begin
+      drop_expected(waiting[entry]);
+      untrack_staged(waiting[entry]);
+    end
+    expected_duplicates += 3;
+    send_request(region_address(region, 2));
+    wait_cycles(12);
+    check_beats({label, ", entries waiting"}, first);
+    apb_expect({label, ", duplicates of the waiting entries"}, ADDRESS_DUPLICATES, expected_duplicates, '1);
+
+    // two empty regions at consecutive edges, the second read taking the older bank 0
+    expect_request(region_address(scenario_region(127), 0));
+    expect_request(region_address(scenario_region(128), 0));
+    index = region_find(region);
+    if (index < 0) fail("bench: the region is not held after its second request");
+    else region_mask[index][2] = 1'b0;
+    expected_discards += 3;
+    drive_request(region_address(scenario_region(127), 0));
+    drive_request(region_address(scenario_region(128), 0));
+    @(negedge clk);
+    req_valid = 1'b0;
+    wait_cycles(12);
+    check_beats({label, ", entries discarded"}, first);
+    apb_expect({label, ", discards of the waiting entries"}, ADDRESS_DISCARDS, expected_discards, '1);
+
+    // the next request for the quarter installs each branch once
+    @(negedge clk);
+    l1_busy = 8'h00;
+    wait_cycles(10);
+    expected_beats.delete();
+    expect_request(region_address(region, 2));
+    first = beat_entry.size();
+    send_request(region_address(region, 2));
+    wait_cycles(30);
+    apb_read(ADDRESS_REQUESTS_DROPPED, dropped);
+    if (dropped != expected_dropped) fail($sformatf("%s: the next request for the quarter was dropped, REQUESTS_DROPPED %0d, %0d expected", label, dropped, expected_dropped));
+    foreach (waiting[entry]) begin
+      count = count_entry_beats(first, waiting[entry]);
+      if (count != 1) fail($sformatf("%s: %h installed %0d times by the next request, once expected", label, waiting[entry], count));
+    end
+    check_beats(label, first);
+    check_counters(label);
+  endtask
+
   task automatic run_review();
     power_on_reset();
     review_quarter_mask();
@@ -3189,6 +3277,8 @@ module pombal_btb_tb;
     core_reset(4);
     review_victim_race();
     review_victim_after_pick();
+    core_reset(4);
+    review_discard_after_entry_move();
   endtask
 
   // installed-tag filter
