@@ -176,7 +176,7 @@ run once on a bad input and failed, as recorded here.
    * - ``scripts/mutant_proofs.sh``, survivor 97
      - the negative variant: ``array_way`` required equal in every state
      - ``FAIL`` on ``way_differs_only_waiting`` at step 4
-   * - ``scripts/mutant_proofs.sh``, survivor 103
+   * - ``scripts/mutant_proofs.sh``, survivor 102 (103 on the frozen RTL)
      - the negative variant: the tag compare looks up and reads the array at
        free times, not at the scheduler's
      - ``FAIL`` on ``same_fields``, ``same_hit`` and ``same_parity_count``
@@ -184,7 +184,8 @@ run once on a bad input and failed, as recorded here.
        ``same_array_data``, since the solver picks the trace
    * - ``scripts/mutant_proofs.sh``, survivor 108
      - the negative variant: bank 1's contents required equal from reset
-     - ``FAIL`` on ``same_bank_once_loaded`` at step 1
+     - ``FAIL`` on ``same_bank_once_loaded`` at step 1; the staging proof
+       has since been removed, as described below
    * - ``scripts/mutant_proofs.sh``, survivors 90 and 93
      - the negative variant: every entry's address required equal from
        reset, the unloaded entries too
@@ -309,7 +310,7 @@ as before, and two new ones in the installed-tag filter, 90 and 93.
        ``array_way`` takes a write of ``ARRAY_INDEX`` one cycle late and
        differs only in ``WAIT_REQUEST_LOW``, while ``array_request`` is high
        only in ``WAIT_ARRAY`` (``registers.sby``, k-induction).
-   * - 103
+   * - 102 (103 on the frozen RTL)
      - ``write_enable`` stuck at 0 in the logic of ``read_done`` of way 4
        (``sram_way``, channel 1, position 0)
      - A write into way 4 also loads its read register. The array
@@ -320,7 +321,7 @@ as before, and two new ones in the installed-tag filter, 90 and 93.
        parity count are equal in every cycle, the hit fields after every
        lookup and the array word after every array read (``array.sby``,
        property-directed reachability).
-   * - 108
+   * - 108 (frozen RTL only; the proof has been removed)
      - ``reset_n`` stuck at 1 in the enable of bank 1's clock gate
        (``staging_buffer``)
      - Bank 1 is not loaded in reset. Until its first write it holds nothing
@@ -345,10 +346,12 @@ as before, and two new ones in the installed-tag filter, 90 and 93.
 Each proof ends at the outputs of its modules, and the last step to the ports
 is taken by reading the RTL, not by a proof. For 97, the array scheduler
 reads ``array_way`` only with ``array_request`` and, three cycles later, only
-for the array read that it granted. For 103, the staging buffer takes the hit
+for the array read that it granted. For 102, the staging buffer takes the hit
 fields only with ``staging_valid``, which the proof ties to a lookup in the
-cycle before, and the control registers take the array word only at the end
-of an array read. For 108, the install picker uses bank 1's region only for a
+cycle before, or on a discard, which clears the bank's valid bits at the same
+edge, so that those fields are not read before the next write replaces them;
+the control registers take the array word only at the end of an array read.
+For 108, on the frozen RTL, the install picker uses bank 1's region only for a
 candidate of bank 1, and the request filter uses ``discard_quarter`` only
 with ``discard_clear``. For 90 and 93 the filter's only outputs are
 ``lookup_hit`` and ``probe_hit``, so nothing further is read. Its entries
@@ -361,7 +364,7 @@ holds the clock gates' test pin, models the kit's clock gate by its function
 registers without a reset equal on both sides, as in one chip. The filter
 proof also starts the fill pointers equal on every side, since the pointer
 selects the lane that each entry loads in the first reset cycle. The proof of
-103 takes the two sides' SRAM outputs as equal in every cycle, which follows
+102 takes the two sides' SRAM outputs as equal in every cycle, which follows
 from their equal pins and contents but is not itself proved.
 
 The first form of the filter proof, one task over all 52 entries that
@@ -437,4 +440,59 @@ filter's 14 tasks in 382 s, and its tasks took the times below.
    * - ``filter.sby``
      - 382 (entries tasks 6 to 10 each, ``outputs`` 285)
      - 8
+     - ``same_address_once_valid``, step 1
+
+The merge of the ECO refresh into ``rtl/`` and the corrected request-filter
+entry tracking changed the RTL after these runs. On the RTL of commit
+e1b14fd, ``signoff run --only lock,design,bench,coverage,mutants`` on
+revision A catches 29 of 30 mutants over all modules and 17 of 20 in control
+logic (85%), with one more of all modules and three more of control logic
+proved equivalent by the command. Its survivors are 4, 96, 97 and 102, where
+102 is the mutation that earlier runs numbered 103, in the same words.
+Mutants 90 and 93 are drawn again, in the same words but at line 130 of
+``install_filter.sv`` (131 before), and the command proves them equivalent.
+No clock-gate mutant of the staging buffer is drawn, and number 108 is now a
+mutant of ``control_registers`` that the bench catches.
+
+The staging proof has been removed. Since the refresh, the enable of each
+bank's clock gate also takes ``discard_staged``, so the replacement of
+mutant 108 no longer matches, and since the enable is now also registered as
+``bank_clocked``, which ``writeback_staged`` reads, a mutation of its reset
+term would need a new relation. The filter proof stays, since 90 and 93
+survive in some runs and their replacements match the current
+``install_filter`` unchanged. The checks follow the ports that the change
+added or removed: ``array_scheduler``'s ``writeback_victim`` and
+``writeback_staged`` and ``control_registers``' ``count_refresh`` are free
+inputs, and ``install_filter`` no longer has ``probe_victim``, since every
+granted write-back probe now clears its match. The registers check compares
+every counter, so it now also compares the new refresh counter. No property
+changed.
+
+A run of ``make mutant-proofs`` on the RTL of commit e1b14fd, niced on two
+threads beside a layout run, passed every task in 349 s, the filter's 14
+tasks in 228 s (entries tasks 4 to 6 s each, ``outputs`` 159 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - proof
+     - proof (s)
+     - negative (s)
+     - negative variant's failure
+   * - ``steering.sby``
+     - 1
+     - 1
+     - ``no_context_no_quarter``, step 1
+   * - ``registers.sby``
+     - 42
+     - 20
+     - ``way_differs_only_waiting``, step 4
+   * - ``array.sby``
+     - 39
+     - 15
+     - ``same_fields``, ``same_hit`` and ``same_quarters``, step 9
+   * - ``filter.sby``
+     - 228
+     - 3
      - ``same_address_once_valid``, step 1

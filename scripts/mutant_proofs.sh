@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Proofs that the survivors of the sign-off mutant check change no port, each with a negative
 # variant that must fail.
-# Usage: scripts/mutant_proofs.sh [steering|registers|array|staging|filter ...]
+# Usage: scripts/mutant_proofs.sh [steering|registers|array|filter ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -52,15 +52,14 @@ run_task() {
 }
 
 proofs=("$@")
-[ ${#proofs[@]} -gt 0 ] || proofs=(steering registers array staging filter)
+[ ${#proofs[@]} -gt 0 ] || proofs=(steering registers array filter)
 tasks=0
 for proof in "${proofs[@]}"; do
   limit=3600
   case $proof in
     steering) mutants="4, 96"; property=no_context_no_quarter ;;
     registers) mutants=97; property=way_differs_only_waiting ;;
-    array) mutants=103; property="same_[a-z_]*" ;;
-    staging) mutants=108; property=same_bank_once_loaded ;;
+    array) mutants=102; property="same_[a-z_]*" ;;
     filter) mutants="90, 93"; property=same_address_once_valid; limit=1800 ;;
     *) fail "no proof named $proof" ;;
   esac

@@ -12,6 +12,8 @@ module array_check #(
   input  logic [15:0] target_entry,
   input  logic        target_bank,
   input  logic        writeback_valid,
+  input  logic        writeback_victim,
+  input  logic        writeback_staged,
   input  logic        writeback_urgent,
   input  logic [7:0]  writeback_set,
   input  logic [11:0] writeback_way,
@@ -64,6 +66,8 @@ module array_check #(
     .target_entry(target_entry),
     .target_bank(target_bank),
     .writeback_valid(writeback_valid),
+    .writeback_victim(writeback_victim),
+    .writeback_staged(writeback_staged),
     .writeback_urgent(writeback_urgent),
     .writeback_set(writeback_set),
     .writeback_way(writeback_way),
@@ -133,7 +137,7 @@ module array_check #(
     .read_data(read_data)
   );
 
-  sram_way_mutant_103 mutated_way (
+  sram_way_mutant_102 mutated_way (
     .clock(clock),
     .reset_n(reset_n),
     .scan_en(1'b0),
@@ -221,10 +225,11 @@ module array_check #(
     end
   end
 
-  // the staging buffer takes the entries only with staging_valid, one cycle after the lookup, and
-  // the control registers take the array word only at the end of an array read, one cycle after
-  // it; the compare also loads both in reset, from whatever the way registers hold, so they are
-  // compared only after a load by a lookup or an array read
+  // the staging buffer reads the entries only with staging_valid, one cycle after the lookup (a
+  // discard also loads them, but clears their valid bits at that edge), and the control registers
+  // take the array word only at the end of an array read, one cycle after it; the compare also
+  // loads both in reset, from whatever the way registers hold, so they are compared only after a
+  // load by a lookup or an array read
   always_comb begin
     if (started) begin
       same_hit: assert (hit[1] == hit[0]);

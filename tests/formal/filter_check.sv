@@ -15,7 +15,6 @@ module filter_check #(
   input  logic             insert1_valid,
   input  logic [45:0]      insert1_address,
   input  logic             probe_grant,
-  input  logic             probe_victim,
   input  logic [45:0]      probe_address
 );
 
@@ -44,7 +43,6 @@ module filter_check #(
     .insert1_valid(insert1_valid),
     .insert1_address(insert1_address),
     .probe_grant(probe_grant),
-    .probe_victim(probe_victim),
     .probe_address(probe_address),
     .probe_hit(probe_hit[0])
   );
@@ -63,7 +61,6 @@ module filter_check #(
     .insert1_valid(insert1_valid),
     .insert1_address(insert1_address),
     .probe_grant(probe_grant),
-    .probe_victim(probe_victim),
     .probe_address(probe_address),
     .probe_hit(probe_hit[1])
   );
@@ -82,7 +79,6 @@ module filter_check #(
     .insert1_valid(insert1_valid),
     .insert1_address(insert1_address),
     .probe_grant(probe_grant),
-    .probe_victim(probe_victim),
     .probe_address(probe_address),
     .probe_hit(probe_hit[2])
   );

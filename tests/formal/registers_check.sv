@@ -19,7 +19,8 @@ module registers_check #(
   input  logic [1:0]  count_install,
   input  logic [3:0]  count_duplicate,
   input  logic [3:0]  count_discard,
-  input  logic [3:0]  count_parity_error
+  input  logic [3:0]  count_parity_error,
+  input  logic        count_refresh
 );
 
   // encodings of the state type, in the order of its declaration
@@ -57,7 +58,8 @@ module registers_check #(
     .count_install(count_install),
     .count_duplicate(count_duplicate),
     .count_discard(count_discard),
-    .count_parity_error(count_parity_error)
+    .count_parity_error(count_parity_error),
+    .count_refresh(count_refresh)
   );
 
   control_registers_mutant_97 mutant (
@@ -91,7 +93,8 @@ module registers_check #(
     .count_install(count_install),
     .count_duplicate(count_duplicate),
     .count_discard(count_discard),
-    .count_parity_error(count_parity_error)
+    .count_parity_error(count_parity_error),
+    .count_refresh(count_refresh)
   );
 
   // reset in the first cycle, with the synchronizer, which has none, in one state in both

@@ -28,15 +28,12 @@ MUTANTS = {
          "      end\n"
          "      case (state)\n"),
     ]),
-    # survivor 103: write_enable stuck at 0 in read_done, so a write also loads the read register;
+    # survivor 102: write_enable stuck at 0 in read_done, so a write also loads the read register;
     # the sign-off mutates way 4 alone (channel 1, position 0), and the proof puts this module there
-    "sram_way_mutant_103": ("rtl/sram_way.sv", "sram_way", [
+    "sram_way_mutant_102": ("rtl/sram_way.sv", "sram_way", [
         ("      read_done <= chip_enable && !write_enable;\n", "      read_done <= chip_enable;\n"),
     ]),
-    # survivor 108: reset_n stuck at 1 in the enable of bank 1's clock gate
-    "staging_buffer_mutant_108": ("rtl/staging_buffer.sv", "staging_buffer", [
-        (".enable(bank_write[bank] || !reset_n),", ".enable(bank_write[bank] || (bank == 0 && !reset_n)),"),
-    ]),
+    # 90 and 93 survive in some runs of the sign-off check and are proved equivalent by it in others
     # survivor 90: '!reset_n' stuck at 0 in the enable of entry 22's clock gate
     "install_filter_mutant_90": ("rtl/install_filter.sv", "install_filter", [
         (".enable(write_select[entry] || !reset_n),", ".enable(write_select[entry] || (entry == 22 ? 1'b0 : !reset_n)),"),

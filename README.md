@@ -464,7 +464,10 @@ These are the limits of what was run and the weaknesses known of releases 1.1 an
   from that relation (`runs/own_checks.rst`). The proof assumes that the fill pointers power up
   equal on every side. An entry left unloaded in reset differs only while it is invalid, which no
   output shows with `scan_en` low, so no functional bench test can catch these two; only a scan
-  capture in reset on the netlist would show it. The bench does not wrap a counter (about 4.3e9
-  events), and its victim walk stores only ones in the filter address.
+  capture in reset on the netlist would show it. On the RTL of commit e1b14fd the check leaves 4,
+  96, 97 and 102 (the former 103), draws no staging clock-gate mutant and proves 90 and 93
+  equivalent; the staging proof was removed, since its mutant no longer applies, and
+  `make mutant-proofs` passes the other four proofs on that RTL. The bench does not wrap a counter
+  (about 4.3e9 events), and its victim walk stores only ones in the filter address.
 - The APB bridge keeps 43 request-data flip-flops without a reset, held by the handshake.
 - ASAP7 in this flow has no metal density fill; "fill" is the filler cells.
