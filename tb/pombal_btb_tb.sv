@@ -3176,21 +3176,11 @@ module pombal_btb_tb;
     check_counters("every quarter bit of every request filter entry");
   endtask
 
-  // a quarter waits in staging bank 0 for a busy bank while its region leaves the request filter,
-  // and the region comes back in another entry with a read whose hits are all duplicates of bank 0;
-  // a demand read that takes bank 0 discards the waiting entries and must clear the quarter's bit
-  // in the region's new entry, so that the next request reads the set again
-  task automatic review_discard_after_entry_move();
-    logic [35:0] region;
+  // three branches of quarter 2 wait in staging bank 0 behind busy bank 5, their region in filter
+  // entry 0 after a core reset, while sixteen empty regions from scenario index others on are read
+  // into bank 1, the last one taking entry 0
+  task automatic stage_out_of_filter(input logic [35:0] region, input int others, output logic [79:0] waiting [$], output int first);
     logic [47:0] pc;
-    logic [79:0] waiting [$];
-    logic [31:0] dropped;
-    string       label;
-    int          first;
-    int          index;
-    int          count;
-    label = "discard after the region moved to another filter entry";
-    region = scenario_region(110);
     ways_taken = 12'h000;
     for (int entry = 0; entry < 3; entry++) begin
       pc = pc_with_bank(region, 2, 5);
@@ -3200,7 +3190,6 @@ module pombal_btb_tb;
     send_writeback_list();
     wait_cycles(8);
 
-    // quarter 2 staged in bank 0 behind busy bank 5, its region in filter entry 0
     @(negedge clk);
     l1_busy = 8'h20;
     expected_beats.delete();
@@ -3210,13 +3199,29 @@ module pombal_btb_tb;
     send_request(region_address(region, 2));
     wait_cycles(5);
 
-    // sixteen empty regions, each read into bank 1, the last one taking entry 0
     for (int step = 0; step < 16; step++) begin
-      expect_request(region_address(scenario_region(111 + step), 0));
-      send_request(region_address(scenario_region(111 + step), 0));
+      expect_request(region_address(scenario_region(others + step), 0));
+      send_request(region_address(scenario_region(others + step), 0));
       wait_cycles(5);
     end
     if (region_find(region) >= 0) fail("bench: the region is still held after sixteen other regions");
+  endtask
+
+  // a quarter waits in staging bank 0 for a busy bank while its region leaves the request filter,
+  // and the region comes back in another entry with a read whose hits are all duplicates of bank 0;
+  // a demand read that takes bank 0 discards the waiting entries and must clear the quarter's bit
+  // in the region's new entry, so that the next request reads the set again
+  task automatic review_discard_after_entry_move();
+    logic [35:0] region;
+    logic [79:0] waiting [$];
+    logic [31:0] dropped;
+    string       label;
+    int          first;
+    int          index;
+    int          count;
+    label = "discard after the region moved to another filter entry";
+    region = scenario_region(110);
+    stage_out_of_filter(region, 111, waiting, first);
 
     // the region comes back in entry 1, and its hits are dropped as duplicates of bank 0
     expect_request(region_address(region, 2));
@@ -3264,6 +3269,57 @@ module pombal_btb_tb;
     check_counters(label);
   endtask
 
+  // a quarter waits in staging bank 0 for a busy bank while its region leaves the request filter;
+  // a demand read that takes bank 0 has its staging write in the cycle in which a new read of the
+  // quarter allocates the region's entry, and the discard one cycle later must clear the bit that
+  // the allocation set
+  task automatic review_discard_at_allocation();
+    logic [35:0] region;
+    logic [79:0] waiting [$];
+    logic [31:0] dropped;
+    string       label;
+    int          first;
+    int          index;
+    int          count;
+    int          base;
+    label = "discard in the cycle of the region's allocation";
+    region = scenario_region(130);
+    stage_out_of_filter(region, 131, waiting, first);
+
+    // edge 1's read takes the older bank 0, and its staging write falls in the grant cycle of edge
+    // 5's read, which allocates the region and takes the free bank 1
+    plan_request_edge(region_address(scenario_region(147), 0), 0, 1'b1);
+    plan_request_edge(region_address(scenario_region(148), 0), 1, 1'b1);
+    plan_request_edge(region_address(region, 2), 5, 1'b1);
+    run_plan(base);
+    index = region_find(region);
+    if (index < 0) fail("bench: the region is not held after its second request");
+    else region_mask[index][2] = 1'b0;
+    expected_discards += 3;
+    wait_cycles(12);
+    apb_expect({label, ", discards of the waiting entries"}, ADDRESS_DISCARDS, expected_discards, '1);
+    apb_expect({label, ", the second read's hits staged"}, ADDRESS_DUPLICATES, expected_duplicates, '1);
+
+    // the second read's entries install once, and the next request reads the set again
+    @(negedge clk);
+    l1_busy = 8'h00;
+    wait_cycles(10);
+    foreach (waiting[entry]) begin
+      count = count_entry_beats(first, waiting[entry]);
+      if (count != 1) fail($sformatf("%s: %h installed %0d times, once expected", label, waiting[entry], count));
+    end
+    check_beats({label, ", the second read's installs"}, first);
+    expected_beats.delete();
+    expect_request(region_address(region, 2));
+    first = beat_entry.size();
+    send_request(region_address(region, 2));
+    wait_cycles(20);
+    apb_read(ADDRESS_REQUESTS_DROPPED, dropped);
+    if (dropped != expected_dropped) fail($sformatf("%s: the next request for the quarter was dropped, REQUESTS_DROPPED %0d, %0d expected", label, dropped, expected_dropped));
+    check_beats(label, first);
+    check_counters(label);
+  endtask
+
   task automatic run_review();
     power_on_reset();
     review_quarter_mask();
@@ -3279,6 +3335,8 @@ module pombal_btb_tb;
     review_victim_after_pick();
     core_reset(4);
     review_discard_after_entry_move();
+    core_reset(4);
+    review_discard_at_allocation();
   endtask
 
   // installed-tag filter
