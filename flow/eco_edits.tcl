@@ -242,6 +242,25 @@ foreach pin [all_registers -clock_pins] {
   dict set register_pins $name $pin
   dict set domains $name [get_name [lindex [get_property $pin clocks] 0]]
 }
+# clock net that a clock gate drives through buffers
+proc gated_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set chain_ends 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
@@ -319,6 +338,11 @@ foreach bterm [$block getBTerms] {
     set pin [dict get $register_pins [$candidate getName]]
     if {[dict get $domains [$candidate getName]] ne [get_name $clock]
         || [crossing_receiver $candidate $domains]} {
+      continue
+    }
+    # The shift models are written with every clock gate's SE at 1, where the kit's ICG passes no
+    # rising edge, so a chain that ended behind a gate would lose its scan_out arc (run F11, B).
+    if {[gated_clock [[$candidate findITerm CLK] getNet]]} {
       continue
     }
     set candidate_arrival [get_property $pin arrival_max_rise]
