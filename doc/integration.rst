@@ -19,8 +19,8 @@ Pins are on M5 on the north and south edges and on M4 on the west edge. The
 east edge has no pins. Every north, west and south pin, and every macro, lies
 west of revision B's east edge at 191.484 um, so revision B keeps every pin
 coordinate. Coordinates are pin centres measured from the block's south-west
-corner, as placed in both revisions. On the final databases of run F9
-(release 1.0) ``make check-boundary`` found all 519 north, west and south pins
+corner, as placed in both revisions. On the final databases of run F11
+(release 1.3) ``make check-boundary`` found all 519 north, west and south pins
 of revision B at revision A's rectangles, revision B's die at 94.99% of
 revision A's width, and no shape of revision B in the 10.098 um strip. The pin
 placement view of each revision lists every pin.
@@ -151,10 +151,10 @@ The chip's bump map must confirm these sites.
 The specification's limit of 3% static drop per rail holds from the chip's
 bumps to the cells, so the block and the chip's grid above it share it, since
 their drops add. The block's own drop, from these feed points on M9 to the
-cells with each SRAM counted at 2.5 mW, is 2.30% on VSS and 1.53% on VDD in
-revision A and 2.31% on VSS and 1.51% on VDD in revision B (sign-off's ``ir``
-check, run F9). The chip's grid between its bumps and the block's M9 straps
-is therefore left 0.69% on VSS and 1.47% on VDD. A chip grid that cannot hold that needs bumps closer
+cells with each SRAM counted at 2.5 mW, is 2.30% on VSS and 1.46% on VDD in
+revision A and 2.31% on VSS and 1.47% on VDD in revision B (sign-off's ``ir``
+check, run F11). The chip's grid between its bumps and the block's M9 straps
+is therefore left 0.69% on VSS and 1.53% on VDD. A chip grid that cannot hold that needs bumps closer
 to the SRAM rows, which lowers the block's share too.
 
 M7 reservation
@@ -227,13 +227,13 @@ Clock insertion delay
 
 The chip balances its clocks against the block's insertion delay, from the
 ``clk`` and ``pclk`` pins to the register and SRAM clock pins. These figures
-are those of the final databases of run F9 (release 1.0), after the ECO, with
+are those of the final databases of run F11 (release 1.3), after the ECO, with
 their extracted parasitics, each corner's libraries and the late arrivals
 (``make clock-report`` with ``CLOCK_CORNER`` unset for SS, ``TC`` and ``BC``).
 A later routed database of either revision has its own figures, which its own
 report gives.
 
-.. list-table:: Revision A, run F9
+.. list-table:: Revision A, run F11
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -242,31 +242,31 @@ report gives.
      - TT
      - FF
    * - ``clk`` to registers and SRAMs, mean (ps)
-     - 486.2
-     - 362.7
-     - 292.8
+     - 471.0
+     - 352.1
+     - 284.5
    * - ``clk`` to registers and SRAMs, range (ps)
-     - 417.6 to 588.8
-     - 312.4 to 442.5
-     - 252.6 to 357.8
+     - 436.2 to 572.7
+     - 327.8 to 433.1
+     - 265.6 to 354.9
    * - ``clk`` to port registers, mean (ps)
-     - 483.8
-     - 361.7
-     - 292.7
+     - 470.3
+     - 351.1
+     - 283.2
    * - ``clk`` port registers, largest offset from the mean (ps)
-     - 37.9
-     - 39.9
-     - 41.1
+     - 27.2
+     - 29.4
+     - 30.7
    * - ``clk`` to SRAM clock pins (ps)
-     - 470.3 to 528.0
-     - 351.6 to 405.6
-     - 284.8 to 336.2
+     - 469.7 to 535.9
+     - 348.9 to 412.1
+     - 280.5 to 340.5
    * - ``pclk`` to registers, mean (ps)
-     - 105.1
-     - 77.8
-     - 62.6
+     - 104.0
+     - 77.0
+     - 61.7
 
-.. list-table:: Revision B, run F9
+.. list-table:: Revision B, run F11
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -275,36 +275,36 @@ report gives.
      - TT
      - FF
    * - ``clk`` to registers and SRAMs, mean (ps)
-     - 483.9
-     - 361.1
-     - 291.4
+     - 437.0
+     - 328.4
+     - 266.6
    * - ``clk`` to registers and SRAMs, range (ps)
-     - 413.8 to 550.2
-     - 307.9 to 419.5
-     - 247.5 to 344.8
+     - 411.7 to 484.9
+     - 307.5 to 369.7
+     - 247.4 to 305.8
    * - ``clk`` to port registers, mean (ps)
-     - 470.5
-     - 350.5
-     - 282.3
+     - 430.8
+     - 322.4
+     - 260.4
    * - ``clk`` port registers, largest offset from the mean (ps)
-     - 18.3
-     - 16.5
-     - 17.7
+     - 17.0
+     - 16.3
+     - 16.3
    * - ``clk`` to SRAM clock pins (ps)
-     - 481.1 to 525.9
-     - 357.6 to 401.8
-     - 287.3 to 330.2
+     - 433.3 to 455.4
+     - 322.8 to 343.6
+     - 259.3 to 279.6
    * - ``pclk`` to registers, mean (ps)
-     - 103.2
-     - 76.6
-     - 61.4
+     - 101.2
+     - 74.9
+     - 60.0
 
 The port budgets count from the mean arrival at the port registers, so the
 chip balances the fetch unit's and the back end's clocks to that mean. The
 port registers of both revisions lie inside the specification's skew limit of
 53.6 ps about the mean at every corner; sign-off's own figure, over its own
-set of port registers, is 34.0 to 38.2 ps in revision A and 17.1 to 21.7 ps in
-revision B.
+set of port registers, is 25.4 to 27.3 ps in revision A and 14.5 to 15.0 ps in
+revision B (run F11).
 
 Port budgets
 ============
@@ -357,7 +357,7 @@ Scan
 
 The block has eight scan chains, stitched after placement and ordered again by
 clock leaf after the clock tree is built. Chains 0 to 6 are clocked by
-``clk`` and hold 1,270 or 1,271 flip-flops each. Chain 7 is clocked by
+``clk`` and hold 1,276 or 1,277 flip-flops each. Chain 7 is clocked by
 ``pclk`` and holds the 86 flip-flops of the APB domain. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]`` on the south edge, each port through a
 buffer of its own. The kit's scan flip-flops have only an inverted output, so
@@ -374,11 +374,12 @@ the scan ports keep the port budgets of the other ports. No chain ends on the
 first stage of a synchronizer.
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
-10 ns. The chain lengths and the ordering are those of run F9: chains 0 and 3
-hold 1,270 flip-flops, chains 1, 2, 4, 5 and 6 hold 1,271, and chain 7 holds
-86. Revision A has three lock-up latches (``scan_lockup_2``, ``_3`` and
-``_4``) and revision B one (``scan_lockup_2``), since which chains need one
-follows from each revision's placement. The project's
+10 ns. The chain lengths and the ordering are those of run F11: chains 0, 1,
+3 and 5 hold 1,276 flip-flops, chains 2, 4 and 6 hold 1,277, and chain 7 holds
+86, in both revisions. Revision A has four lock-up latches
+(``scan_lockup_1`` to ``_4``, on chains 1 to 4) and revision B one
+(``scan_lockup_2``, on chain 2), since which chains need one follows from each
+revision's placement. The project's
 scan shift simulation (``make scan-shift``) shifts a pattern through every
 chain of the final netlist.
 
@@ -553,16 +554,16 @@ data points the clock ports keep BUFx2:
      - BUFx2 (nominal), FF
      - Transition points
    * - ``clk``, ``pclk``
-     - 23.6 ps at ``clk``
-     - 11.7 ps at ``clk``
+     - 23.7 ps at ``clk``
+     - 11.8 ps at ``clk``
      - 30 and 90 ps
    * - Data inputs
-     - 12.9 ps at ``res_entry[9]``
-     - 6.3 ps at ``res_entry[9]``
+     - 12.4 ps at ``res_entry[9]``
+     - 6.1 ps at ``res_entry[9]``
      - 20 and 60 ps
 
-The nominal transitions are those of revision A of release 1.0, and revision
-B is within 0.2 ps of them. Run T1, the trial on release 1.0's layouts, gives about
+The nominal transitions are those of revision A of release 1.3 (run F11), and
+revision B is within 1.0 ps of them. Run T1, the trial on release 1.0's layouts, gives about
 36 ps at ``clk`` and 26 ps at ``res_entry[9]`` at SS, between the two points,
 and the higher points stand for a longer wire.
 
@@ -589,8 +590,8 @@ of both revisions.
 On the stand-in top the models equal flat timing at the nominal point, and
 from one point of a class to the other they change with flat timing within
 0.01 ps at every pin. At the points themselves they differ from flat timing
-by the nominal driver's offset, in revision A up to 4.1 ps at SS
-(``res_entry[17]`` setup). Run T1 gives these
+by the nominal driver's offset, in revision A up to 4.0 ps at SS
+(``vic_entry[94]`` setup, run F11). The trial of run F11 gives these
 differences of model less flat slack over the port groups of both modes, a
 positive figure being optimistic:
 
@@ -605,27 +606,27 @@ positive figure being optimistic:
      - Reset setup
    * - A, SS
      - -1.3 to 0.0 ps
-     - +0.6 to +1.3 ps
-     - +1.1 to +2.0 ps
+     - +0.5 to +1.3 ps
+     - +1.0 to +2.1 ps
      - -0.8 to +0.4 ps
-     - +0.9 to +2.9 ps
+     - +0.8 to +2.8 ps
    * - A, FF
      - -1.1 to 0.0 ps
-     - +0.4 to +1.3 ps
-     - +0.6 to +1.3 ps
-     - -0.8 to -0.5 ps
-     - +0.3 to +1.1 ps
+     - +0.4 to +1.4 ps
+     - +0.5 to +1.4 ps
+     - -0.8 to -0.4 ps
+     - +0.4 to +1.1 ps
    * - B, SS
-     - -1.3 to +0.3 ps
-     - +0.1 to +1.3 ps
-     - +1.1 to +1.8 ps
+     - -1.3 to 0.0 ps
+     - +0.6 to +1.3 ps
+     - +1.1 to +1.9 ps
      - -0.8 to +0.4 ps
-     - +0.9 to +2.5 ps
+     - +0.8 to +2.8 ps
    * - B, FF
      - -1.1 to 0.0 ps
-     - +0.2 to +0.9 ps
-     - +0.5 to +1.1 ps
-     - -0.7 to -0.3 ps
+     - +0.1 to +0.9 ps
+     - +0.2 to +1.1 ps
+     - -0.5 to -0.4 ps
      - +0.4 to +1.0 ps
 
 Every figure is within the trial's 3 ps. ``backend_inputs`` hold at SS, which
@@ -636,9 +637,9 @@ The output arcs do not follow an input's transition. In func a slow
 ``rst_n`` edge also slows the clock-to-output of ``req_ready`` in flat
 timing, because OpenSTA keeps one transition per pin and the reset and
 clocked paths share the ready gate. With every data input at 20 or 60 ps the
-models read the func clock-to-output of ``req_ready`` and ``res_ready`` up
-to 3.1 ps from flat timing at SS on the stand-in top, and the shift arc from
-``rst_n`` to ``req_ready`` up to 13.4 ps. For the ready outputs in func the models therefore hold only while
+models read the func clock-to-output of the ready outputs up to 3.5 ps from
+flat timing at SS on the stand-in top, and the shift arcs from ``rst_n`` to
+them up to 13.3 ps (run F11). For the ready outputs in func the models therefore hold only while
 ``rst_n`` arrives with an edge close to the nominal one.
 
 The func models have no arc from ``rst_n`` to the ready outputs. In func the
@@ -669,14 +670,14 @@ than 3 ps, or where an arc is found on one side only. The block is timed with
 its derates set aside, as the model is written, and once more as
 constrained, which is shown for comparison only.
 
-On the final databases of run F9 (release 1.0), whose port buffers stand at
+On the final databases of run F11 (release 1.3), whose port buffers stand at
 their pins, every model agrees with the block within 3 ps: 19 group figures
-each for ``func`` and ``shift`` at SS and FF, the largest difference 1.9 ps
-in revision A, on the clock-to-output of the ``req`` group at SS, and 1.3 ps
-in revision B, on that of the ``res`` group at SS. The full comparison of each revision is kept with the
+each for ``func`` and ``shift`` at SS and FF, the largest difference 1.0 ps
+in revision A, on the clock-to-output of the ``res`` group at SS, and 1.3 ps
+in revision B, on that of the scan group at SS. The full comparison of each revision is kept with the
 run's record.
 
-Run F9, revision A, mode ``func``, in ps. Each figure is the worst of the
+Run F11, revision A, mode ``func``, in ps. Each figure is the worst of the
 group's arcs, a diff is the model less the block at the arc where they differ
 most, and the last column is the block at SS as constrained, with its
 derates:
@@ -696,181 +697,182 @@ derates:
      - Derated SS
    * - ``vic_*``
      - setup
-     - -67.8
-     - -67.8
+     - -86.4
+     - -86.4
      - 0.0
-     - -97.2
-     - -97.2
+     - -105.3
+     - -105.3
      - 0.0
-     - -26.7
+     - -48.8
    * - ``vic_*``
      - hold
-     - 271.4
-     - 271.4
+     - 294.3
+     - 294.3
      - 0.0
-     - 202.9
-     - 202.9
+     - 198.0
+     - 197.9
      - 0.0
-     - 304.8
+     - 322.1
    * - ``vic_*``
      - clock to output
-     - 787.4
-     - 788.7
-     - -1.5
-     - 490.2
-     - 491.2
-     - -1.0
-     - 828.1
-   * - ``req_*``
-     - setup
-     - 50.3
-     - 50.3
-     - 0.0
-     - -0.9
-     - -0.9
-     - 0.0
-     - 93.8
-   * - ``req_*``
-     - hold
-     - 330.5
-     - 330.5
-     - 0.0
-     - 208.7
-     - 208.7
-     - 0.0
-     - 358.6
-   * - ``req_*``
-     - clock to output
-     - 785.8
-     - 787.3
-     - -1.9
-     - 484.8
-     - 485.8
-     - -1.2
-     - 826.7
-   * - ``l1_busy``, ``inst*``
-     - setup
-     - 63.8
-     - 63.8
-     - 0.0
-     - 50.6
-     - 50.6
-     - 0.0
-     - 108.0
-   * - ``l1_busy``, ``inst*``
-     - hold
-     - 289.6
-     - 289.6
-     - 0.0
-     - 180.9
-     - 180.9
-     - 0.0
-     - 318.0
-   * - ``l1_busy``, ``inst*``
-     - clock to output
-     - 771.4
-     - 772.1
-     - -0.7
-     - 422.3
-     - 422.8
-     - -0.5
-     - 810.7
-   * - ``res_*``
-     - setup
-     - -91.7
-     - -91.7
-     - 0.0
-     - -104.5
-     - -104.5
-     - 0.0
-     - -51.5
-   * - ``res_*``
-     - hold
-     - 284.5
-     - 284.5
-     - 0.0
-     - 206.8
-     - 206.8
-     - 0.0
-     - 317.2
-   * - ``res_*``
-     - clock to output
-     - 783.5
-     - 784.5
-     - -1.2
-     - 486.4
-     - 487.2
+     - 831.8
+     - 832.5
      - -0.8
-     - 823.7
-   * - ``apb_*``
-     - setup
-     - 271.9
-     - 271.9
-     - 0.0
-     - 152.0
-     - 152.0
-     - 0.0
-     - 292.3
-   * - ``apb_*``
-     - hold
-     - 6.1
-     - 6.1
-     - 0.0
-     - 14.0
-     - 14.0
-     - 0.0
-     - 14.5
-   * - ``apb_*``
-     - clock to output
-     - 274.8
-     - 275.6
-     - -0.8
-     - 139.8
-     - 140.3
+     - 494.5
+     - 495.1
      - -0.6
-     - 289.4
+     - 874.1
+   * - ``req_*``
+     - setup
+     - 41.4
+     - 41.4
+     - 0.0
+     - -1.2
+     - -1.2
+     - 0.0
+     - 83.9
+   * - ``req_*``
+     - hold
+     - 310.5
+     - 310.5
+     - 0.0
+     - 200.4
+     - 200.4
+     - 0.0
+     - 338.2
+   * - ``req_*``
+     - clock to output
+     - 755.2
+     - 755.9
+     - -0.9
+     - 451.8
+     - 452.4
+     - -0.7
+     - 793.7
+   * - ``l1_busy``, ``inst*``
+     - setup
+     - 77.6
+     - 77.6
+     - 0.0
+     - 54.9
+     - 54.9
+     - 0.0
+     - 121.5
+   * - ``l1_busy``, ``inst*``
+     - hold
+     - 280.8
+     - 280.8
+     - 0.0
+     - 174.7
+     - 174.7
+     - 0.0
+     - 309.2
+   * - ``l1_busy``, ``inst*``
+     - clock to output
+     - 799.4
+     - 800.3
+     - -0.9
+     - 446.6
+     - 447.1
+     - -0.6
+     - 840.3
+   * - ``res_*``
+     - setup
+     - -78.4
+     - -78.4
+     - 0.0
+     - -81.3
+     - -81.3
+     - 0.0
+     - -39.4
+   * - ``res_*``
+     - hold
+     - 276.6
+     - 276.6
+     - 0.0
+     - 200.1
+     - 200.1
+     - 0.0
+     - 307.7
+   * - ``res_*``
+     - clock to output
+     - 765.2
+     - 766.0
+     - -1.0
+     - 458.0
+     - 458.7
+     - -0.7
+     - 804.3
+   * - ``apb_*``
+     - setup
+     - 275.6
+     - 275.6
+     - 0.0
+     - 152.3
+     - 152.3
+     - 0.0
+     - 296.3
+   * - ``apb_*``
+     - hold
+     - 6.6
+     - 6.6
+     - 0.0
+     - 13.7
+     - 13.7
+     - 0.0
+     - 15.1
+   * - ``apb_*``
+     - clock to output
+     - 258.9
+     - 259.7
+     - -0.8
+     - 134.6
+     - 135.2
+     - -0.6
+     - 272.7
    * - scan
      - setup
-     - 61.5
-     - 61.5
+     - 64.6
+     - 64.6
      - 0.0
-     - 20.7
-     - 20.7
+     - 21.3
+     - 21.3
      - 0.0
-     - 71.6
+     - 74.8
    * - scan
      - hold
-     - 288.6
-     - 288.6
+     - 295.7
+     - 295.7
      - 0.0
-     - 192.7
-     - 192.7
+     - 192.8
+     - 192.8
      - 0.0
-     - 318.3
+     - 323.3
    * - scan
      - clock to output
-     - 685.8
-     - 686.6
-     - -1.2
-     - 388.1
-     - 388.7
+     - 688.5
+     - 689.1
      - -0.8
-     - 721.0
+     - 390.7
+     - 391.2
+     - -0.5
+     - 723.6
    * - resets
      - setup
-     - -56.7
-     - -56.7
+     - -46.5
+     - -46.5
      - 0.0
-     - -36.8
-     - -36.8
+     - -33.2
+     - -33.2
      - 0.0
-     - -50.4
+     - -39.7
 
-In mode ``shift`` (same run) setup and hold are the same, and the
-clock-to-output of the ``vic``, ``req`` and ``res`` groups is shorter, with
-differences of at most 1.9 ps. The shift models have arcs from ``clk`` to
-every ``scan_in[6:0]`` and ``scan_out[6:0]`` pin and from ``pclk`` to
-``scan_in[7]`` and ``scan_out[7]``, as read in the Liberty files of run F9.
+In mode ``shift`` (same run) setup and hold are the same except the resets'
+setup, which reads 401.6 ps at SS, and the clock-to-output of the ``vic``,
+``req`` and ``res`` groups is shorter, with differences of at most 1.0 ps. The
+shift models have arcs from ``clk`` to every ``scan_in[6:0]`` and
+``scan_out[6:0]`` pin and from ``pclk`` to ``scan_in[7]`` and ``scan_out[7]``,
+as read in the Liberty files of run F11.
 The shift models of run F5's database had no ``clk`` arcs to those pins; the
 chains now start and end on leaves without a clock gate, but which change
 brought the arcs back was not traced.
@@ -883,9 +885,9 @@ alone, so the driver's delay for the block's wire is left out, and it is
 largest where that wire is longest. On run F5's database before its ECO, with
 the ``vic_*`` port buffers 31 um from their pins, this made ``vic_ready``
 13.9 ps early; with every port buffer at its pin the error is under 2 ps.
-Against the block as constrained, with its derates, the models are 5 to 50
-ps early in revision A and 5 to 59 ps in revision B, which is the derate that
-write_timing_model leaves out and the late and early models carry.
+Against the block as constrained, with its derates, the models are 5 to 58
+ps early in revision A and 5 to 47 ps in revision B (run F11), which is the
+derate that write_timing_model leaves out and the late and early models carry.
 
 ``make views-tests`` runs each view check on a bad input: the abstract check
 on the abstract before the cut, on one cut at the stripes alone as in release
@@ -942,10 +944,10 @@ joined at the pin (``scripts/stitch_spef.py``), because OpenSTA takes a
 driver's parasitics from the top net. Every port group's worst setup and hold
 slack must agree within 3 ps between the two.
 
-In run F10 (release 1.1) both revisions' trials routed to zero violations
+In run F11 (release 1.3) both revisions' trials routed to zero violations
 with every pin joined, 922 bus nets across revision A and 868 across B, and no
 new marker on the merged GDS. The models agreed with flat timing within
-2.9 ps in revision A and 2.5 ps in B, the worst figure in both the resets'
-setup in ``shift`` at SS. Hold between the block's own registers read
-+10.2 ps (A) and +10.0 ps (B) at FF in ``func`` in flat timing at the top,
-the block's own sign-off figures.
+2.8 ps in both revisions, the worst figure being the resets' setup in
+``shift`` at SS. Hold between the block's own registers read +10.0 ps (A) and
++10.2 ps (B) at FF in ``func`` in flat timing at the top, the block's own
+sign-off figures.
