@@ -10,7 +10,8 @@ GROUPS = ["fetch_inputs", "fetch_outputs", "backend_inputs", "backend_outputs", 
           "scan_inputs", "scan_outputs", "resets"]
 # the resets carry no hold check, since their hold is false by constraint in both modes
 NO_HOLD = {"resets"}
-SIGNOFF_HOLD = {"a": 10.2, "b": 10.0}
+# the block's own hold at FF in sign-off, run F11 (release 1.3), printed beside the flat figure only
+SIGNOFF_HOLD = {"a": 10.0, "b": 10.2}
 CHECK_KINDS = {"input_setup", "input_hold", "reset"}
 OUTPUT_KINDS = {"output_setup", "output_hold"}
 
