@@ -635,6 +635,8 @@ taps after placement. The outlines stand. Revision A's die of
 placement, and revision B's of 191.484 um x 126.360 um (24,196 um²) gives
 54.6% (run F5). After the freeze every RTL change needs a reason from a
 report, a review or a failing test, written in its commit and run record.
+Two have been made: the resolved branch's refresh and the request-filter
+bit that a cancel or discard clears, both laid out in run F11.
 
 Revision A
 ----------

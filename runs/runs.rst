@@ -461,6 +461,26 @@ record.
      - 0, 5 routing markers, 0 LVS shorts
      - 9,047.7 routed
      - e7_release.rst
+   * - F11
+     - revision A
+     - release 1.3: laid out from the RTL with the refresh and the mended clear in one make signoff from an empty build folder; --release SIGNOFF PASS (29 passed) after the latch list's correction
+     - +22.3
+     - 0
+     - +10.0 ps
+     - 0
+     - 0, 0 LVS shorts
+     - 9,107.9 routed
+     - f11_release.rst
+   * - F11
+     - revision B
+     - release 1.3: the same make signoff, then the hold ECO and the steps after it again with the chain-end fix; --release SIGNOFF PASS (29 passed)
+     - +20.7
+     - 0
+     - +10.2 ps
+     - 0
+     - 0, 0 LVS shorts
+     - 9,023.9 routed
+     - f11_release.rst
 
 Pictures of a run are made with ``make place-images`` and ``make run-images
 RUN=NAME`` and kept in ``images/``.

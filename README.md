@@ -8,180 +8,125 @@ branches are written back into the table. It is implemented in ASAP7 at 933 MHz 
 0.63 V, 100 C, 5% OCV) in two outlines: revision A and the narrower revision B, which gives 5% of
 its width on the east edge to the direction predictor.
 
-![Revision B after routing and the ECO (run F9)](runs/images/f9_revb_route_small.png)
+![Revision B after routing and the hold ECO (run F11)](runs/images/f11_revb_route_small.png)
 
-Revision B after routing and the ECO (run F9, release 1.0, whose layout release 1.1 keeps), the routing view of the flow's final
-report. The twelve SRAMs stand in three groups along the south edge, each group around a channel
+Revision B after routing and the hold ECO (run F11, release 1.3), the routing view of the flow's
+final report. The twelve SRAMs stand in three groups along the south edge, each group around a channel
 of input and output registers, and the north band and east column hold the logic.
 
 ## Targets and results
 
-Release 1.2 is commit 73956d4, run E7 (`runs/e7_release.rst`): one `make signoff` of commit
-b6f8b0a from a clean checkout and an empty build folder, with the ECO `refresh` carried into both
-revisions. Revision A is **signed off**: `pombal_btb_reva_refresh` gave SIGNOFF PASS in the run
-(29 passed) and with `--release` (30 passed). Revision B is **not signed off** in release 1.2: its
-ECO configuration leaves two items open, signal slew at SS on 24 pins (worst 367.9 ps against
-320) and 5 routing markers, both in signoff/pending with their cause (Open, below); every other
-check of it passed. Release 1.1 (run F10, below) is the last release that signs off both levels.
-Commit 73956d4 differs from b6f8b0a only in signoff/pending and runs/signoff.csv, which take run
-E7's results. The table gives run E7's sign-off figures of the ECO'd levels; every sign-off item is
-in `runs/e7_signoff_reva.txt` and `runs/e7_signoff_revb.txt`.
+Release 1.3 is commit 4667421, run F11 (`runs/f11_release.rst`): one `make signoff` of commit
+e1b14fd from a clean checkout and an empty build folder, which lays out both revisions from the
+RTL with the resolved branch's refresh and the request filter's mended clear. Revision B's hold
+ECO and the steps after it ran again in the same build with the ECO's chain-end fix of commit
+80745c4. Both revisions are **signed off**: `signoff run --release` on each level of that
+build, in a checkout of commit 4667421, gave SIGNOFF PASS (29 passed each). Commit 4667421
+differs from e1b14fd in that fix, in revision A's list of lock-up latches, the bench, the mutant
+proofs, the trial comparison's reference hold, the documents and runs/signoff.csv. The table
+gives run F11's sign-off figures; every sign-off item is in `runs/f11_signoff_reva.txt` and
+`runs/f11_signoff_revb.txt`.
 
-| target (the specification's) | limit | revision A, release 1.2 (run E7) | revision B, release 1.2 (run E7) |
+| target (the specification's) | limit | revision A, release 1.3 (run F11) | revision B, release 1.3 (run F11) |
 |---|---|---|---|
-| core clock, setup, SS, extracted | 1,072 ps | +9.4 ps (TT +158.4, FF +211.5), TNS 0 | +15.6 ps (TT +176.1, FF +232.9), TNS 0 |
-| hold, every corner, 8 ps uncertainty | no violation | +18.4 ps at SS, +16.8 at TT, +8.7 at FF | +15.7 ps at SS, +17.5 at TT, +4.2 at FF |
-| clock slew at the register clock pins, TT | 60 ps | 45.1 ps | 41.3 ps |
-| port-register skew | within 53.6 ps of the mean | 35.5 ps at SS, 39.6 at FF | 20.8 ps at SS, 16.1 at FF |
-| signal slew | 320 ps | 297.2 ps at SS | **367.9 ps at SS, 24 pins over 320 ps (open, signoff/pending)** |
+| core clock, setup, SS, extracted | 1,072 ps | +22.3 ps (TT +161.2, FF +225.2), TNS 0 | +20.7 ps (TT +165.0, FF +226.8), TNS 0 |
+| hold, every corner, 8 ps uncertainty | no violation | +25.5 ps at SS, +18.2 at TT, +10.0 at FF | +22.9 ps at SS, +17.7 at TT, +10.2 at FF |
+| clock slew at the register clock pins, TT | 60 ps | 44.8 ps | 32.8 ps |
+| port-register skew | within 53.6 ps of the mean | 25.4 ps at SS, 27.3 at FF | 14.9 ps at SS, 15.0 at FF |
+| signal slew | 320 ps | 286.9 ps at SS | 290.0 ps at SS |
 | request to first install, uncontended | at most 8 cycles | 7 (bench run `workload`) | 7 |
 | 48-entry region, first to last install | at most 24 cycles | 24 (bench run `workload`) | 24 |
-| size | about 50,000 cells | 51,357 synthesized (the patched copy), 58,317 placed and routed | the same netlist, 58,609 placed and routed |
-| SLVT share | at most 25% of cells | 16.20% | 15.67% |
-| utilization | 50% (A), about 55% (B) | 56.1% final by the plan's definition (after placement not measured in run E7) | 60.7% final (the same) |
+| size | about 50,000 cells | 51,865 synthesized, 58,633 placed and routed | the same netlist, 58,177 placed and routed |
+| SLVT share | at most 25% of cells | 18.11% | 18.11% |
+| utilization | 50% (A), about 55% (B) | 51.4% after placement by the plan's definition, 56.4% final | 55.6% after placement, 60.5% final |
 | outline | about 1.6:1, long edge north | 201.582 x 126.360 um, 25,472 um2 | 191.484 x 126.360 um, 24,196 um2, pins at A's places, nothing in the strip |
-| static IR drop per rail | 3% | VDD 1.55%, VSS 2.30% | VDD 1.51%, VSS 2.31% |
-| DRC, LVS | clean | DRC 0, routing rules 0, LVS clean | DRC 0, LVS clean; **routing rules: 5 markers (open, signoff/pending)** |
-| antennas | clean | `check_antennas` 0 after the ECO's route; the sign-off command has no ASAP7 antenna rules | the same |
-| power, TT, bench run `workload` | | 70.65 mW, of which SRAMs 61.73 mW (estimate) | 70.49 mW, of which SRAMs 61.72 mW (estimate) |
+| static IR drop per rail | 3% | VDD 1.46%, VSS 2.30% | VDD 1.47%, VSS 2.31% |
+| DRC, LVS | clean | DRC 0, routing rules 0, LVS clean | the same |
+| antennas | clean | `check_antennas` 0 after the route; the sign-off command has no ASAP7 antenna rules | the same |
+| power, TT, bench run `workload` | | 70.77 mW, of which SRAMs 61.73 mW (estimate) | 70.43 mW, of which SRAMs 61.72 mW (estimate) |
 | coverage (sign-off) | 90% of lines and branches | 100% lines, 99.6% branches | the same |
 | mutants (sign-off) | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| timing models against flat timing at the trial top | within a few ps | every port group within 2.9 ps of flat timing, both modes at SS and FF | within 2.5 ps |
+| timing models against flat timing at the trial top | within a few ps | every port group within 2.8 ps of flat timing, both modes at SS and FF | within 2.8 ps |
 
 The locked `cells = 100000` is a ceiling at twice the specification's estimate of about 50,000
 cells, since synthesis settings alone move the count by half, so the `size` check bounds the
-synthesis. The specification's size is met by the project's own count, 50,737 cells synthesized
-at filter depth 52 (run F9), and 51,357 for the patched copy of release 1.2 (run E7).
+synthesis. The specification's size is met by the project's own count, 51,865 cells
+synthesized (run F11).
 
-The RTL is frozen as of commit 68be697. After the freeze every RTL change needs a reason from a
-report, a review or a failing test, written in its commit and run record.
+The RTL was frozen at commit 68be697. Every later RTL change has a reason from a report, a review
+or a failing test, written in its commit and run record: the resolved branch's refresh (release
+1.2) and the mended clear of the request-filter bit (release 1.3).
 
-## Release 1.2: the ECO `refresh`
+## Release 1.3
 
-Release 1.2 changes the block late, as an ECO on the frozen, routed design of both revisions. A
-resolved branch now refreshes the first level's copy of its branch: at its write it removes the
-branch from the installed-tag filter and clears its quarter's request-filter bit, as a victim does,
-so the next request for the quarter installs the new word; a resolved branch at the head of the
-queue waits for the reads of its set in flight and discards the staging banks that hold entries of
-its quarter, so that no older word of the branch follows the write (the wait reads that compare as
-registered at the previous edge, and one cycle longer after the bank or the head changed, so that
-the scheduler's grant starts from flip-flops); and `REFRESHES` at 0x038 counts
-the resolved writes that found their branch held in the filter (the Pombal-BTB interface, section
-Victims and resolved branches; the specification, sections Request filter and steering and Staging
-and picking). A review of the change, worked cycle by cycle before the patch, found two errors in
-the first proposal (a wait that followed `l1_busy`, and one that any read held), which the change
-as built fixes (`doc/design_review.rst`, findings E1 to E13).
+Release 1.3 lays out both revisions from the RTL, with the flow and settings of release 1.1 and a
+hold ECO that ends a moved scan chain only on an ungated leaf, and carries two changes of
+function:
 
-rtl/, tb/, model/ and tests/cases/ stay as frozen at commit 68be697, and `make` still builds release
-1.1's flow from them (a rebuild can part from release 1.1's layout, as run E7's did: Rebuilds). The change is one patch, `eco/refresh.patch`, which `make refresh-tree`
-applies to a copy of the frozen tree under `build/refresh/tree` (RTL, bench, model and regenerated
-cases); `build/refresh/design.json` names that copy. The patched bench adds the run `refresh`, whose
-directed tests cover each case of the review, and fails on the frozen RTL with
-`BENCH FAIL: 212 failed checks and 0 port checker violations, first: APB read of 038 completed with pslverr`
-(its first behavioural miss: the stale-copy case, `installs differ from the expected 1, 1 missing`;
-`runs/e3_refresh_eco.rst`, and the same lines with release 1.2's bench in run E7, `runs/e7_release.rst`).
+- The resolved branch's refresh of release 1.2 is part of rtl/, tb/, model/ and tests/cases/. A
+  resolved branch removes its branch from the installed-tag filter and clears its quarter's
+  request-filter bit at its write, waits at the head of the queue for the reads of its set in
+  flight and discards the staging banks that hold entries of its quarter, and `REFRESHES` at 0x038
+  counts the writes that found their branch in the filter (the Pombal-BTB interface, section
+  Victims and resolved branches). Release 1.2 carried the same change as an ECO on release 1.1's
+  routed databases; those scripts are now under `eco/refresh/`, outside the build and CI, and run at
+  commit 3794e55 (`eco/refresh/README.rst`).
+- A cancel or a discard clears the quarter's bit in the request-filter entry that holds the
+  region at the time of the clear (the specification, section Request filter and steering). Each
+  read stage of the scheduler and each staging bank keeps the entry of its region, drops an entry
+  that is allocated to another region and takes one that is allocated to its own region. Before,
+  they dropped the entry and never took a new one, so a region that left the filter and came back
+  kept its bit set after a discard of its staged entries, and every later request for the
+  quarter was dropped. The bench's review run holds both cases (`review_discard_after_entry_move`,
+  `review_discard_at_allocation`), which fail on the RTL before the change.
 
-`make eco-refresh REV=a|b` synthesizes the patched copy with the frozen settings (`make
-refresh-synth`, one netlist for both revisions) and carries the change into the eco variant's final
-database of the revision (`flow/refresh_eco.tcl`, variant `refresh`):
-
-- the edits are written out gate by gate in `eco/refresh_edits.tcl`, every object found by the
-  name of its RTL register or top-level net, and each finding checked (the one-hot ACCESS state by
-  the value of `response_error`'s next-state cone, the staging bank's keep gate by the registers
-  that it reaches, each read stage's register by its D input); the equivalence of the ECO'd netlist
-  with the patched synthesis, in the sign-off command's `equiv` check, is what proves them. That
-  check's `files.synth` is the patched synthesis with the modules of unchanged RTL files as the
-  frozen synthesis maps them (`make refresh-equiv-netlist`, `scripts/refresh_synth_equiv.py`,
-  tested on bad inputs by `make check-synth-equiv`): the ECO leaves those cells as they stand, and
-  against the patched run's other mapping of `tag_compare` 10 registers stayed undecided (runs E1
-  and E2); the `rtl` check compares the ECO'd netlist with the patched RTL itself;
-- the new cells stand in free sites beside the cells that they connect to, every start cell
-  locked; the new registers take the leaf of the module's register tree nearest to them and are
-  strung into the nearest scan link between two rising-edge registers of the module, so no lock-up
-  latch is needed;
-- new loads on old nets take buffers of their own, so that the old paths keep their load; the new
-  registers' scan enables take buffers of eight;
-- each staging bank's keep gate, `(A1 | A2) & reset_n`, which clears the bank as a reset does, is
-  replaced by a three-input gate beside it that also takes the bank's discard register, so that the
-  discard adds no stage to the reset's path into the bank's clock-gate enable (run E5 read -9.0 ps
-  there with an AND2 ahead of the gate); the two old gates are listed under the `[frozen]` table's
-  `except` with the two request-filter cells;
-- hold is checked on every endpoint that the edits reach and on the new registers' inputs, delay
-  cells go where it misses, and only the touched nets are routed again, in windows, as the hold ECO
-  routes its delay cells (`flow/refresh_route.py` on the windows of `flow/eco_route.py`), with every
-  net whose wire lies on or beside a new cell's shape above M1 (the scan flip-flop's M2 pins and
-  obstructions). Each attempt routes every touched net, with the held nets of the last attempt's
-  markers, up to the router's 30th iteration (the hold ECO's route stops at the 10th); once an
-  attempt is clean the router's own checker
-  (`drt::check_drc`, `flow/route_check.py`) reads the whole block, and a marker on a touched net
-  that does not lie on the edge of the checker's tiles (where a bare check gives false markers) is
-  routed again alone, every other net keeping the wires of the attempt that routed it, up to four
-  such checks. The ECO-wire check holds every other net's wires
-  unchanged, and every touched net's wires equal to those of the last attempt that routed it.
-
-`signoff/pombal_btb_reva_refresh.toml` and `signoff/pombal_btb_revb_refresh.toml` sign off the ECO'd
-levels with the level's locked limits, the patched copy's RTL, bench and synthesis, a `[frozen]`
-table against the eco variant's database (ports, pins, pin order, outline and placement kept, the
-M8, V8 and M9 supply layers unchanged, the four start cells that the change takes out, two of the
-request filter and the staging banks' two keep gates, listed with their reason) and goals of no start cell moved, at most 600 cells added, 60 removed
-and 1,200 nets rerouted.
+The specification and the interface also state the APB side's own reset, the synchronizer behind
+the ready outputs (`ready_reset_sync`) and the points that they left open, and the mutant proofs
+follow the new RTL (`runs/own_checks.rst`).
 
 ### Release notes
 
-Release 1.2 is commit 73956d4. Its run, E7, is one `make signoff` (`NUM_CORES=14`) of commit b6f8b0a
-in a clean clone with no build folder, beside a read-only copy of the locked limits, started at
-the beginning of a session: 6 h 21 min 8 s, 30 of 31 steps passed, the one failure the sign-off step of revision B's ECO configuration (below). It rebuilt both levels to GDS, ran the hold ECO, carried
-the ECO `refresh` into each level, and ran the whole sign-off of both ECO configurations, the
-views, the chip-level trial and the own checks on the ECO'd design; no stage was reused. Then
-`signoff run signoff/pombal_btb_revX_refresh.toml --release -j 4` ran on each level of that build,
-revision A's in the run's checkout (b6f8b0a) and revision B's in a checkout of 73956d4 whose
-`build/` is the run's (`runs/release_1.2_reva.txt`, `runs/release_1.2_revb.txt`):
+Release 1.3 is commit 4667421. Its run, F11, is one `make signoff` (`NUM_CORES=14`) of commit
+e1b14fd in a clean clone with no build folder, beside a read-only copy of the locked limits: it
+rebuilt both levels to GDS, ran the hold ECO, the whole sign-off of both levels, the views, the
+chip-level trial and the own checks, in 3 h 30 min 42 s; 18 of its 25 steps passed as printed.
+Revision B's hold ECO ended scan chain 1 on a register behind a clock gate, so B's shift views
+lost an arc and its views and trial steps failed. Commit 80745c4 keeps a moved chain end off gated leaves; B's ECO
+and its later steps ran again in the same build and passed, and revision A's ECO, which moved no
+chain end, stands. Revision A's whole run failed `structure` on a lock-up latch that its
+configuration did not list, which commit 48fc6c5 adds. Then `signoff run
+signoff/pombal_btb_revX.toml --release` ran on each level in a checkout of commit 4667421 whose
+`build/` is the run's (`runs/release_1.3_reva.txt`, `runs/release_1.3_revb.txt`):
 
-| level | whole run in `make signoff` | `--release` |
+| level | whole run in the release build | `--release` |
 |---|---|---|
-| `pombal_btb_reva_refresh` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults |
-| `pombal_btb_revb_refresh` | SIGNOFF FAIL, 24 passed, with run E2's pending rows (Open) | SIGNOFF FAIL, 28 passed; failed: routing, electrical (the two open items, which `--release` does not allow) |
+| `pombal_btb_reva` | SIGNOFF FAIL, 27 passed; failed: structure (the latch list, since corrected) | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| `pombal_btb_revb` | SIGNOFF PASS, 28 passed (after the ECO's second run) | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 
-The change is the ECO `refresh` above: the resolved branch's refresh of the first level's copy,
-the wait and discard that keep an older word of it out, and the counter `REFRESHES` at 0x038, as
-a patch on the frozen RTL carried into the routed databases. The ECO's figures, from sign-off:
+Against release 1.2 (run E7, the ECO'd levels), from sign-off:
 
-| figure (sign-off, run E7) | A before | A after | B before | B after |
+| figure | A, release 1.2 | A, release 1.3 | B, release 1.2 | B, release 1.3 |
 |---|---|---|---|---|
-| cells added: edits, buffers, hold delay cells | | 494: 400, 90, 4 | | 506: 400, 96, 10 |
-| cells removed, resized, moved | | 4, 0, 0 | | 4, 0, 0 |
-| nets routed again | | 856 | | 903 |
-| ECO stage, 7 threads | | 1 h 21 min (4,840 s), 3 route attempts | | 3 h 11 min (11,467 s), 6 route attempts |
-| setup, func, SS | +17.7 ps | +9.4 ps | +19.8 ps | +15.6 ps |
-| hold, SS / TT / FF | +21.7 / +18.6 / +10.5 ps | +18.4 / +16.8 / +8.7 ps | +15.3 / +18.5 / +10.1 ps | +15.7 / +17.5 / +4.2 ps |
-| clock slew at the register pins, TT | 36.8 ps | 45.1 ps | 39.2 ps | 41.3 ps |
-| signal slew, SS | 288.3 ps | 297.2 ps | 289.9 ps | 367.9 ps, 24 pins over 320 ps |
+| setup, func, SS | +9.4 ps | +22.3 ps | +15.6 ps | +20.7 ps |
+| hold, SS / TT / FF | +18.4 / +16.8 / +8.7 ps | +25.5 / +18.2 / +10.0 ps | +15.7 / +17.5 / +4.2 ps | +22.9 / +17.7 / +10.2 ps |
+| clock slew at the register pins, TT | 45.1 ps | 44.8 ps | 41.3 ps | 32.8 ps |
+| signal slew, SS | 297.2 ps | 286.9 ps | 367.9 ps, 24 pins over | 290.0 ps |
+| cells placed and routed | 58,317 | 58,633 | 58,609 | 58,177 |
+| open items | none | none | signal slew, 5 routing markers | none |
 
-"Before" is the eco variant's final database of the same build, which the ECO starts from
-(`signoff run signoff/pombal_btb_revX.toml --only parasitics,slack,electrical,corners,clocks,ir`);
-this build's layouts differ from release 1.1's from the first pass of detailed route on (Rebuilds),
-so its figures differ from release 1.1's by a few ps. A's worst setup path after the ECO runs from the core reset's
-synchronizer to a staging bank's clock-gate enable (`banks[0].bank_gate/icg/ENA`).
+## Release 1.2
 
-Not run in release 1.2: the whole sign-off of the frozen configurations (`make signoff` without
-`SIGNOFF_FROZEN=1`); the full DRC deck on the trial's merged GDS (as in release 1.1); a comparison
-of run E7's frozen layouts with release 1.1's (`make compare-builds`), which differ from the first
-pass of detailed route on (15,332 violations against 15,330 in revision A, 15,313 against 15,410
-in revision B).
-
-### Development runs
-
-Runs E1 to E6 developed the ECO on the way to the release run (`runs/e1_refresh_eco.rst`,
-`runs/e3_refresh_eco.rst`, `runs/e6_refresh_eco.rst`). E1 and E2, on release 1.1's databases,
-added 442 and 450 cells and passed every goal of the `[frozen]` table, but setup at SS fell to
--195.4 ps (A) and -216.1 ps (B) through the first form of the resolved branch's wait, which the
-registered wait of runs E3 to E5 removed. E5 left -9.0 ps on the reset's path into a staging bank's
-clock-gate enable, which the three-input keep gate of run E6 removed, and 4 M3 end-of-line markers
-that the window route did not see, which the router's check of the whole block now finds. In run E6
-revision A's ECO configuration passed sign-off; revision B's route did not finish, since attempts
-over the markers' nets alone, among fixed wires, ended with more markers than they began with, and
-attempts over every touched net stopped at the router's 10th iteration with 70, 42 and 2 markers.
-Run E7's route (every touched net again after markers, to the 30th iteration) comes from there.
+Release 1.2 is commit 73956d4, run E7 (`runs/e7_release.rst`). It carried the resolved branch's
+refresh into release 1.1's routed databases of both revisions as a functional ECO (`make
+eco-refresh` at commit 3794e55, whose files are now under `eco/refresh/`), signed off by
+configurations that bounded the change with a `[frozen]` table and goals (at most 600 cells
+added, 60 removed, 1,200 nets rerouted, no start cell moved). Revision A's ECO configuration gave
+SIGNOFF PASS (29 passed, and 30 with `--release`): 494 cells added, 4 removed, 856 nets rerouted,
+setup +9.4 ps and hold +8.7 ps at FF. Revision B's left signal slew at SS on 24 pins (worst
+367.9 ps) and 5 routing markers open, so release 1.2 did not sign off revision B. Runs E1 to E6
+developed the ECO (`runs/e1_refresh_eco.rst`, `runs/e3_refresh_eco.rst`,
+`runs/e6_refresh_eco.rst`). Release 1.3 lays the same function out from the RTL, with the mended
+clear, and replaces release 1.2 on both levels.
 
 ## Release 1.1
 
@@ -208,7 +153,7 @@ check's, of the SRAM's missing layout. The status lines of both release runs are
 
 The final netlist, DEF, parasitics and GDS of both levels are those of run F9 (release 1.0),
 leaving out the dates of writing (`make compare-builds`, `runs/d1_rebuild.rst`), so the sign-off
-figures in the table above hold for both releases.
+figures of run F9 (`runs/f9_release.rst`) hold for both releases.
 
 Changes since release 1.0:
 
@@ -290,18 +235,16 @@ one line a step and ends with `ci: N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, with the hold ECO on the routed database, carries
-the ECO `refresh` into each level (`make eco-refresh`), runs the whole `signoff run` of both ECO
-configurations, writes the views of the ECO'd design, routes the chip-level trial on them, and runs
-the project's own checks on the final databases and netlists; with `SIGNOFF_FROZEN=1` it also runs
-the whole sign-off of the frozen configurations. It runs outside CI. Both levels run side by side
-on half the cores each. In run E7 (release 1.2), on 14 threads: synthesis 2 min; floorplan to
-detailed route 1 h 54 min (A) and 1 h 43 min (B) on 7 threads each; the hold ECO 17 min (A) and
-11 min (B); the ECO `refresh` 1 h 21 min (A) and 3 h 11 min (B); then the whole sign-off run of
-each ECO configuration, the views, the chip-level trial and the own checks, about 1 h after each level's ECO stage;
-6 h 21 min in all. The machine's memory in use read 44 GB of 47 GB twice during the two detailed
-routes of run E7, with a 16 GB swap file in reserve, which was not used at either reading. `make help` lists the targets for single stages and
-checks, each for `REV=a` or `REV=b`.
+rebuilds both levels from the checkout to GDS, with the hold ECO on the routed database, runs
+the whole `signoff run` of both levels, writes the views, routes the chip-level trial on them, and
+runs the project's own checks on the final databases and netlists. It runs outside CI. Both
+levels run side by side on half the cores each. In run F11 (release 1.3), on 14 threads: synthesis 2 min; floorplan
+to detailed route 2 h 10 min (A) and 1 h 58 min (B) on 7 threads each; the hold ECO 12 min (A) and
+14 min (B); then the whole sign-off run of each level (29 min and 25 min), the views (14 and
+12 min), the chip-level trial (38 min) and its tests, about 1 h 10 min after each level's ECO;
+3 h 31 min in all. The two detailed routes peaked at 24.7 and 22.9 GB; with a CI run beside them
+the machine's memory in use read 45.7 GB of 47 GB and 1.4 GB of the 16 GB swap file was in use.
+`make help` lists the targets for single stages and checks, each for `REV=a` or `REV=b`.
 
 The ECO (`make eco`) times the routed database with its extracted parasitics and the port budgets
 taken again from them. It swaps cells to slower Vt flavours for hold and faster ones for setup,
@@ -310,7 +253,7 @@ slew at SS with a buffer halfway to their loads, moves register clock pins over 
 SS to a near leaf of the same clock gate (or, where no leaf is near, splits their leaf by a copy of
 its buffer placed at their centre), and ends a scan chain whose
 last register is over 35 ps from the mean clock arrival on one of its own registers near the
-mean, with a buffer halfway along the port path where the new end lies over 20 um from it. Delay
+mean whose clock leaf has no clock gate, with a buffer halfway along the port path where the new end lies over 20 um from it. Delay
 cells go in front of the hold misses left. Only the nets that these edits touch are
 routed again, in a session on a copy of the block cut down to windows around them, and a net of
 the block that the route runs into is routed as well.
@@ -333,8 +276,6 @@ project has short checks of its own. Each was seen to fail on a bad input
 | chip-level trial: the abstract routed in a generated top with zero violations, every pin joined, nothing inside the outline but the buses in the stripes and the supply, no new marker of the kit's deck on the merged GDS | `make integration-trial REV=a`; bad inputs `make trial-tests REV=a` |
 | the trial top timed with the late and early models against flat timing, every port group's worst setup and hold within 3 ps, in both modes at SS and FF | `make trial-timing REV=a` |
 | the ECO's delay-cell route: every untouched net's wires unchanged, the touched nets carrying their own route | `make check-eco-wires REV=a` (in `make eco`); bad inputs `make check-eco-wires-negative` |
-| the ECO `refresh`'s route: the same check, with the nets that it took out with their cells listed and absent after it, and each touched net's wires those of the last route attempt that routed it | in `make eco-refresh`; bad lists, and a list of attempts with one net left out, `make check-eco-wires-removed REV=a` |
-| the ECO configurations' equivalence netlist (`scripts/refresh_synth_equiv.py`): a module of an unchanged RTL file taken from the frozen synthesis, a changed one kept; unchanged ports, a module missing from the frozen netlist and one that no RTL file defines each stop it | `make check-synth-equiv` (in CI) |
 
 Each level is flat, one netlist in each outline. Flat timing across the hierarchy that a chip
 builds on the block is the trial's: `make trial-timing` times the block's netlist and parasitics
@@ -353,54 +294,56 @@ inside the routed trial top against the models.
 | signoff/ | the locked limits, each level's configuration and the pending list |
 | scripts/ | CI, `make signoff`, the own checks |
 | doc/ | specification, interface, integration notes, design review |
+| eco/ | the ECO `refresh` of release 1.2, outside the build and CI; it runs at commit 3794e55 |
 | runs/ | the runs table, run records and their pictures |
 
 ## Open
 
-Release 1.2 (run E7) signs off revision A's ECO'd level. Open:
+Release 1.3 (run F11) signs off both levels. Open:
 
-- Revision B's ECO configuration, two items in signoff/pending (run E7):
-  - signal slew at SS over 320 ps on 24 pins, worst 367.9 ps, on the staging banks'
-    `stored_region_quarter` QN nets, which the new quarter compare loads without a buffer of its
-    own: the ECO buffers a single new load only where the old path's slack is low, and repairs no
-    slew after its route. In revision A the same nets reach 297.2 ps.
-  - 5 routing markers (M2 corner spacing, M4 end-of-line) at four touched nets of the staging
-    buffer, each within 0.06 um of an edge of the tiles of the ECO's check of the whole block,
-    which sets such markers aside as the checker's own false markers (about 800 a check), and so
-    sets these real ones aside too. A second check on tiles shifted by half a tile would tell a
-    real marker, found in both, from a false one.
-- The ECO route repeats an attempt whose nets, windows and held wires equal the last one's, since
-  the router repeats itself on one input (run E7, revision B: attempt 3 repeated attempt 2, 35
-  minutes); the windows widen only when the markers' nets repeat. The router's iterations run to
-  the 30th while the count of markers stands (revision A's first attempt: 21 at the 7th and at the
-  30th iteration).
-- `make signoff`'s own sign-off step of revision B's ECO configuration in run E7 ran with run E2's
-  rows still in signoff/pending, which the run replaced, so its verdict is SIGNOFF FAIL on those
-  rows (`equiv`, `lvs` and `slack` failed only because nothing failed under them); the whole run
-  with the release commit's pending list is SIGNOFF OPEN with the two items open and 28 checks passed.
-- The whole sign-off of the frozen configurations was not part of run E7 (`SIGNOFF_FROZEN` unset);
-  the ECO's start figures come from a sign-off run of the eco variant with `--only
-  parasitics,slack,electrical,corners,clocks,ir`. Run E7's frozen layouts differ in detail from
-  release 1.1's (Rebuilds).
-- Setup WNS in the ECO session after the edits reads -1,640.8 ps (A) and -1,989.6 ps (B), while
-  the 686 endpoints that the edits reach read +19.5 and +19.8 ps and sign-off of the final
-  database meets setup; the cause is not found.
-- `scripts/trial_timing.py` prints release 1.1's block hold (+10.2 and +10.0 ps) as the reference of
-  the flat hold between the block's registers; on the ECO'd design of run E7 sign-off reads +8.7 ps
-  (A), equal to the flat figure, and +4.2 ps (B). The line is information only; no check reads it.
+- Run F11 is not one clean `make signoff`: revision B's hold ECO and the steps after it ran
+  again in the same build after the chain-end fix (commit 80745c4), and revision A's list of
+  lock-up latches was corrected after its whole run (commit 48fc6c5); the `--release` runs read
+  that build. A `make signoff` of the release commit from an empty build folder was not run, and
+  by Rebuilds it may part from run F11's layout in detail. Revision A's ECO was not run again
+  after the fix; its log shows no chain end moved, which the fix cannot change.
+- Revision A's hold ECO leaves chains 3 to 6 ending 40 to 44 ps after the mean clock arrival at SS,
+  over the ECO's aim of 35 ps, since none of those chains has a register near the mean; the scan
+  ports pass sign-off's port-register skew in shift. Revision A's SRAM clock pins spread 66.2 ps at
+  SS, 8.5 ps more than in run F9, which no limit binds.
+- The mutant proofs take the new RTL's added module inputs as free inputs, and the last step from
+  each module's outputs to the ports is taken by reading the RTL; the proof of the staging bank's
+  clock-gate mutant was removed, since the check no longer draws it (`runs/own_checks.rst`).
+- The integration notes keep some figures of runs T1 and F9 that run F11 does not give (the
+  trial's port transitions, the bus nets that went round the block, the ready outputs' reset
+  arcs measured with the clear-to-output arcs enabled).
+
+- A discard clears the quarter's bit one cycle after the staging write even where a read of the
+  same quarter was granted in the staging write's cycle, as the specification states; that read is
+  then in flight with its bit clear, and a request for the quarter before its staging write reads
+  the set once more, whose hits are dropped as duplicates. This costs a set read and changes no
+  install.
+- The bench's case of a discard one cycle after the region's allocation
+  (`review_discard_at_allocation`) meets that timing only with its requests at the planned edges,
+  and the bench checks it at the ports alone; a change of one cycle in the scheduler's latency
+  would let the case pass on both forms of the RTL.
+- The reference model applies each operation to a quiet block, so it has no cancels or discards,
+  and its clear follows the region by construction; the bench's directed cases alone check the
+  clear of a cancel or discard.
 - The bench's prediction of a discard takes effect one cycle before the RTL's; the directed case
   for a resolved branch new at the head sets its prediction for a pick in the discard cycle itself.
-- `flow/refresh_eco.tcl` repeats the hold ECO's route and wire copy (`flow/hold_eco.tcl`, about 60
-  lines), and `flow/refresh_route.py` repeats the start of `flow/eco_route.py`'s main (about 12
-  lines), since the frozen flow's scripts stay unchanged so that make rebuilds release 1.1's
-  flow as stated in Rebuilds.
-- The patched bench's prediction of write-back grants follows the demand reads that it predicts,
-  not the target-quarter reads, and its directed tests keep resolved branches out of quarters that
+- The bench's prediction of write-back grants follows the demand reads that it predicts, not the
+  target-quarter reads, and its directed tests keep resolved branches out of quarters that
   steering reads meanwhile; a counter wrap is checked by the reference model only; the hold for a
   read of another region of the same set, a cancelled read's hold and a discard skipped for a read
   in flight into the bank are not exercised.
+- `scripts/trial_timing.py` and `scripts/views_readme.py` print figures of a run as constants
+  beside their own: the block's sign-off hold at FF (now run F11's, +10.0 and +10.2 ps; run F11's
+  trial comparisons still quote release 1.1's, +10.2 and +10.0) and the ports' nominal
+  transitions in the views' notes (23.6 ps at `clk` and 12.9 ps at `res_entry[9]`, where run F11
+  gives 23.7 and 12.4 ps in A and 24.0 and 13.4 ps in B). No check reads them.
 
-These are the limits of what was run and the weaknesses known of releases 1.1 and 1.2:
+These are the limits of what was run and the weaknesses known of the releases:
 
 - The kit ships `fakeram_256x64` without layout and with one typical Liberty view. The SRAMs are
   empty cells in the GDS (the view's GDS check waives their layout by name), LVS and DRC take them
