@@ -74,10 +74,8 @@ function:
 - A cancel or a discard clears the quarter's bit in the request-filter entry that holds the
   region at the time of the clear (the specification, section Request filter and steering). Each
   read stage of the scheduler and each staging bank keeps the entry of its region, drops an entry
-  that is allocated to another region and takes one that is allocated to its own region. Before,
-  they dropped the entry and never took a new one, so a region that left the filter and came back
-  kept its bit set after a discard of its staged entries, and every later request for the
-  quarter was dropped. The bench's review run holds both cases (`review_discard_after_entry_move`,
+  that is allocated to another region and takes one that is allocated to its own region. The
+  bench's review run holds both cases (`review_discard_after_entry_move`,
   `review_discard_at_allocation`), which fail on the RTL before the change.
 
 The specification and the interface also state the APB side's own reset, the synchronizer behind
@@ -91,8 +89,8 @@ e1b14fd in a clean clone with no build folder, beside a read-only copy of the lo
 rebuilt both levels to GDS, ran the hold ECO, the whole sign-off of both levels, the views, the
 chip-level trial and the own checks, in 3 h 30 min 42 s; 18 of its 25 steps passed as printed.
 Revision B's hold ECO ended scan chain 1 on a register behind a clock gate, so B's shift views
-lost an arc and its views and trial steps failed. Commit 80745c4 keeps a moved chain end off gated leaves; B's ECO
-and its later steps ran again in the same build and passed, and revision A's ECO, which moved no
+lost an arc and its views and trial steps failed. Commit 80745c4 keeps a moved chain end off
+gated leaves; B's ECO and its later steps ran again in the same build and passed, and revision A's ECO, which moved no
 chain end, stands. Revision A's whole run failed `structure` on a lock-up latch that its
 configuration did not list, which commit 48fc6c5 adds. Then `signoff run
 signoff/pombal_btb_revX.toml --release` ran on each level in a checkout of commit 4667421 whose
